@@ -1,0 +1,13 @@
+// Model of the fakeram7_256x32 macro
+module fakeram7_256x32 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  fakeram_model #(.WORDS(256), .BITS(32)) u_model (.*);
+
+endmodule

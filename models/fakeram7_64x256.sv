@@ -1,0 +1,13 @@
+// Model of the fakeram7_64x256 macro
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  fakeram_model #(.WORDS(64), .BITS(256)) u_model (.*);
+
+endmodule

@@ -1,0 +1,13 @@
+// Model of the fakeram_256x64 macro
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  fakeram_model #(.WORDS(256), .BITS(64)) u_model (.*);
+
+endmodule
