@@ -117,6 +117,9 @@ Bit  Cause
      64 x 2^SEG_SHIFT or more
 ===  ==================================================
 
+Because SEG_SHIFT is at most 22, a CUTOFF_SQ of 2^28 or more always sets
+bit 12 as well as bit 11.
+
 A start that passes the checks clears DONE, REFUSED, the causes and the three
 counters, and sets BUSY. A refused start sets REFUSED and its causes, clears
 DONE and starts nothing. When the run ends, BUSY falls and DONE rises. ISSUED

@@ -110,12 +110,21 @@ and its slope b in bits 32c+31:32c+16. Bits 255:224 are spare.
 
 The host must keep these rules, which the block does not check:
 
-- atoms are stored in cell order, every atom of cell c at indices start to
-  start + count - 1 of that cell, with coordinates inside the box
-  (0 <= x < box length);
+- atom k lies in cell floor(x NX / BOX_X), floor(y NY / BOX_Y),
+  floor(z NZ / BOX_Z), with coordinates inside the box (0 <= x < BOX_X);
+- atoms are stored in cell order, and the cells' ranges are contiguous: each
+  non-empty cell starts where the previous non-empty cell ends, because the
+  walker reads the next center at i + 1 (the start of an empty cell is not
+  read, nor are cell-table rows beyond the grid);
 - each cell side (box length / cells on that axis) is at least r_c;
 - the channel tables are such that no interpolated value overflows the
-  16-bit result (the block saturates if one does).
+  16-bit result (the block saturates if one does);
+- ATOMS equals the sum of the cell counts. The block checks only its range.
+
+Note that 1/r is linear in r squared only within a segment, so the table is
+least accurate at short range. With SEG_SHIFT = 19 and a bonded O-H pair at
+0.96 A, 1/r comes out about 2.4% high and so does the length of u. The
+result is still exact to the model.
 
 Cell grid and walker order
 --------------------------
