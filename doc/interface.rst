@@ -74,7 +74,8 @@ request and the acknowledge each cross a two-flop synchronizer.
 Registers
 ---------
 
-Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes,
+and bits outside the listed fields read 0.
 The parameter registers (0x03 to 0x0A) ignore writes while a run is active,
 and read back the values in use.
 
@@ -124,14 +125,17 @@ A start that passes the checks clears DONE, REFUSED, the causes and the three
 counters, and sets BUSY. A refused start sets REFUSED and its causes, clears
 DONE and starts nothing. When the run ends, BUSY falls and DONE rises. ISSUED
 counts the groups with at least one unmasked lane, not the masked center
-reads. The sustained-workload figure is issue_pct = 100 x ISSUED / ACTIVE.
+reads. During a run ACTIVE reads the cycles from the first issued group to
+the latest one, and it stays 0 in a run that issues no group. The sustained-workload figure is issue_pct = 100 x ISSUED / ACTIVE.
 
 Loading the memories
 --------------------
 
 LOAD_TARGET selects the memory and the first address. Each transferred beat
 is written there and the address advances by one, wrapping at the top of the
-memory. Reading LOAD_TARGET returns the memory and the next address.
+memory. Reading LOAD_TARGET returns the memory and the next address. Address
+bits above the memory's width are ignored and read as 0. Memory 3 keeps a
+10-bit address that advances the same way.
 
 ======  ===================  ===========  ==========================================
 Memory  Target               Address      Beat
@@ -171,7 +175,11 @@ Resets
 Each reset pin must be held low for at least 4 cycles of its own clock, with
 that clock running. Both edges are synchronized inside the block, so a reset
 takes effect two to three cycles after the pin falls and ends two to three
-cycles after it rises. The SRAM contents are kept through either reset.
+cycles after it rises. At the core's ports this means that edge_o_valid and
+load_o_ready are 0 from the fourth rising edge of clk after rst_n falls until
+at least the second after it rises, and that load_o_ready is 1 again by the
+fourth edge after it rises when no run is active. The SRAM contents are kept
+through either reset.
 
 Core reset (rst_n alone):
 
@@ -182,13 +190,22 @@ Core reset (rst_n alone):
   reloads whatever it was writing;
 - a register access that the core has already acknowledged completes
   normally; one that it has not begun waits, without acknowledge, until the
-  core is out of reset, and is then performed once.
+  core is out of reset, and is then performed once. An access that the core
+  has performed but not yet acknowledged is not performed again. A read that
+  completes
+  this way returns the value from before the reset, and a write is cleared
+  with the other registers.
 
 Register-port reset (reg_rst_n alone):
 
 - reg_o_ack falls and the request in progress is dropped;
 - a write that the core performed before the reset stays done, and one it had
   not begun is never performed;
+- the core can still perform a request that was up when reg_rst_n fell, once,
+  until the reset reaches its half of the handshake (two to three reg_clk
+  cycles and then two to three clk cycles after the pin falls). Such an access
+  can complete without reg_o_ack, so the host reads the register back when
+  the outcome matters;
 - the core finishes its half of the handshake and returns to idle, and the
   core's registers, runs and the load and edge ports go on unchanged.
 

@@ -247,8 +247,9 @@ Cycle  Stage
        lane order and registered
 2      d = x_j + s - x_i per axis, magnitude saturated to 14 bits with
        a flag
-3, 4   Three 14-bit squares, two stages
-5      Sum of squares and compare, survivor mask registered
+3      Partial products of the three squares (7-bit halves)
+4      Sum of squares, r^2 registered
+5      Compare r^2 <= CUTOFF_SQ, survivor mask registered
 6      Packer compacts the survivors
 7      Survivors written into the FIFO
 =====  ===============================================================

@@ -1,0 +1,1742 @@
+// Self-checking top-level testbench of exshaw_nlf
+`timescale 1ns/1ps
+
+module exshaw_nlf_tb;
+
+  // ISSUED is checked against the params.hex line of this lane count, which
+  // must follow the default LANES of exshaw_nlf.
+  localparam int LANES = 4;
+
+  localparam int MAX_ATOMS = 1024;
+  localparam int MAX_EDGES = 65536;
+  localparam bit [31:0] ID_VALUE = 32'h4E4C4601;
+
+  // Register map
+  localparam bit [7:0] REG_ID          = 8'h00;
+  localparam bit [7:0] REG_CONTROL     = 8'h01;
+  localparam bit [7:0] REG_STATUS      = 8'h02;
+  localparam bit [7:0] REG_GRID        = 8'h03;
+  localparam bit [7:0] REG_ATOMS       = 8'h04;
+  localparam bit [7:0] REG_BOX_X       = 8'h05;
+  localparam bit [7:0] REG_BOX_Y       = 8'h06;
+  localparam bit [7:0] REG_BOX_Z       = 8'h07;
+  localparam bit [7:0] REG_CUTOFF_SQ   = 8'h08;
+  localparam bit [7:0] REG_SEG_SHIFT   = 8'h09;
+  localparam bit [7:0] REG_LOAD_TARGET = 8'h0A;
+  localparam bit [7:0] REG_ISSUED      = 8'h0B;
+  localparam bit [7:0] REG_ACTIVE      = 8'h0C;
+  localparam bit [7:0] REG_EDGES       = 8'h0D;
+  localparam bit [7:0] REG_LAST        = 8'h0D;
+
+  // STATUS bits
+  localparam bit [31:0] STATUS_BUSY    = 32'h1;
+  localparam bit [31:0] STATUS_DONE    = 32'h2;
+  localparam bit [31:0] STATUS_REFUSED = 32'h4;
+
+  // A start on reset values is refused for NX below 3 and SEG_SHIFT 0
+  localparam bit [31:0] STATUS_RESET_START = 32'h0000_1104;
+
+  // Load targets
+  localparam bit [1:0] TARGET_POSITIONS = 2'd0;
+  localparam bit [1:0] TARGET_CELLS     = 2'd1;
+  localparam bit [1:0] TARGET_TABLE     = 2'd2;
+  localparam bit [1:0] TARGET_NONE      = 2'd3;
+
+  // Bench timing
+  localparam real REG_PERIOD_NS = 4.0;
+  localparam real REG_PHASE_NS  = 1.337;
+  localparam real REG_SAMPLE_NS = 0.4;
+  localparam real REG_RESET_NS  = 0.8;
+  localparam real REG_DRIVE_NS  = 1.2;
+  localparam int  REG_TIMEOUT   = 64;
+  localparam int  STUCK_CYCLES  = 6000;
+
+  // Edge ready modes
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LIGHT  = 2;
+  localparam int READY_HOST   = 3;
+  localparam int READY_BURSTS = 4;
+
+  // Load ready rules
+  localparam int RULE_NONE = 0;
+  localparam int RULE_HIGH = 1;
+  localparam int RULE_LOW  = 2;
+
+  // Cases
+  localparam string CASE_WORKLOAD = "workload";
+  localparam string CASE_CLOSE    = "close_pairs";
+  localparam string CASE_MEDIUM   = "edge_rounding";
+  localparam string CASE_SMALL    = "edge_long_cutoff";
+
+  function automatic string edge_case_name(int number);
+    case (number)
+      0: return "edge_cells";
+      1: return "edge_full";
+      2: return "edge_long_cutoff";
+      3: return "edge_rounding";
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic string refused_case_name(int number);
+    case (number)
+      0: return "refused_grid_small";
+      1: return "refused_grid_large";
+      2: return "refused_atoms";
+      3: return "refused_cutoff";
+      4: return "refused_shift_low";
+      5: return "refused_shift_high";
+      6: return "refused_shift_range";
+      7: return "refused_all";
+      default: return "";
+    endcase
+  endfunction
+
+  // Clocks
+  real clk_period_ns = 0.941;
+  real clk_high_ns = 0.470;
+  real clk_low_ns = 0.471;
+  real clk_sample_ns = 0.235;
+  real clk_reset_ns = 0.565;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin : core_clock
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) begin
+      clk_period_ns = value;
+    end
+    clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = clk_period_ns - clk_high_ns;
+    clk_sample_ns = clk_period_ns * 0.25;
+    clk_reset_ns = clk_period_ns * 0.6;
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // reg_clk runs at an odd phase to clk
+  initial begin : register_clock
+    #(REG_PHASE_NS);
+    forever begin
+      reg_clk = 1'b1;
+      #(REG_PERIOD_NS / 2.0);
+      reg_clk = 1'b0;
+      #(REG_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Design under test
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic load_i_valid = 1'b0;
+  logic [63:0] load_i_data = '0;
+  logic load_o_ready;
+  logic edge_o_valid;
+  logic [244:0] edge_o_data;
+  logic edge_i_ready = 1'b0;
+  logic reg_i_req = 1'b0;
+  logic reg_i_write = 1'b0;
+  logic [7:0] reg_i_addr = '0;
+  logic [31:0] reg_i_wdata = '0;
+  logic reg_o_ack;
+  logic [31:0] reg_o_rdata;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  exshaw_nlf dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .load_i_valid (load_i_valid),
+    .load_i_data  (load_i_data),
+    .load_o_ready (load_o_ready),
+    .edge_o_valid (edge_o_valid),
+    .edge_o_data  (edge_o_data),
+    .edge_i_ready (edge_i_ready),
+    .reg_i_req    (reg_i_req),
+    .reg_i_write  (reg_i_write),
+    .reg_i_addr   (reg_i_addr),
+    .reg_i_wdata  (reg_i_wdata),
+    .reg_o_ack    (reg_o_ack),
+    .reg_o_rdata  (reg_o_rdata),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Errors and end of test
+  int cycle = 0;
+  int error_count = 0;
+  real watchdog_ns = 100000.0;
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("[%0.3f ns] ERROR %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  function automatic void finish_test();
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  endfunction
+
+  initial begin : watchdog
+    forever begin
+      #(1000.0);
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running", test_name));
+        finish_test();
+      end
+    end
+  end
+
+  // Own xorshift generators, so that +seed alone fixes every random sequence
+  bit [31:0] agent_random = 32'h2545F491;
+  bit [31:0] host_random = 32'h9E3779B9;
+
+  function automatic bit [31:0] next_random(ref bit [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int host_range(int low, int high);
+    return low + int'(next_random(host_random) % 32'(high - low + 1));
+  endfunction
+
+  // Case data
+  string case_name = "";
+  logic [31:0] case_params [0:13];
+  logic [63:0] case_positions [0:MAX_ATOMS-1];
+  logic [31:0] case_cells [0:255];
+  logic [255:0] case_table [0:63];
+  logic [244:0] case_edges [0:MAX_EDGES-1];
+  int case_atoms = 0;
+  int case_edge_count = 0;
+
+  // Atom numbers as loaded, for checks that retag atoms through the load port
+  int number_index [0:1023];
+  logic [9:0] current_number [0:MAX_ATOMS-1];
+  bit remap_numbers = 1'b0;
+
+  function automatic bit file_exists(string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 1'b0;
+    end
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  function automatic bit [31:0] expected_issued();
+    return case_params[13 - LANES];
+  endfunction
+
+  function automatic bit numbers_unique();
+    for (int index = 0; index < case_atoms; index++) begin
+      if (number_index[int'(case_positions[index][57:48])] != index) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [63:0] retagged_record(int index, logic [9:0] number);
+    logic [63:0] record;
+    record = case_positions[index];
+    record[57:48] = number;
+    return record;
+  endfunction
+
+  function automatic logic [244:0] expected_edge(int position);
+    logic [244:0] record;
+    int center;
+    int neighbor;
+    record = case_edges[position];
+    if (remap_numbers) begin
+      center = number_index[int'(record[9:0])];
+      neighbor = number_index[int'(record[19:10])];
+      if (center >= 0) begin
+        record[9:0] = current_number[center];
+      end
+      if (neighbor >= 0) begin
+        record[19:10] = current_number[neighbor];
+      end
+    end
+    return record;
+  endfunction
+
+  // Core-side agent state
+  int ready_mode = READY_ALWAYS;
+  bit ready_level = 1'b1;
+  int ready_regime = 0;
+  int ready_regime_left = 0;
+  int load_ready_rule = RULE_NONE;
+
+  bit run_armed = 1'b0;
+  bit run_aborted = 1'b0;
+  int expected_total = 0;
+  int edges_received = 0;
+  int edge_mismatches = 0;
+  bit stray_valid_reported = 1'b0;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic        retag;
+    logic [9:0]  index;
+    logic [9:0]  number;
+  } load_beat_t;
+
+  load_beat_t load_queue [$];
+  int load_gap_percent = 0;
+  int load_beats_transferred = 0;
+
+  bit prev_edge_valid = 1'b0;
+  logic [244:0] prev_edge_data = '0;
+  bit prev_edge_ready = 1'b0;
+  bit prev_load_ready = 1'b0;
+  bit prev_core_suspended = 1'b1;
+  int core_low_samples = 0;
+  int core_high_samples = 0;
+  int load_ready_fall_cycle = -1;
+  int load_ready_fall_reset_samples = 0;
+
+  function automatic string agreement(bit equal);
+    return equal ? "ok" : "differ";
+  endfunction
+
+  function automatic void collect_edge(logic [244:0] record);
+    logic [244:0] expected;
+    if (!run_armed) begin
+      fail($sformatf("edge transferred with no run in progress: %h", record));
+      return;
+    end
+    if (edges_received >= expected_total) begin
+      fail($sformatf("edge %0d beyond the %0d expected for %s: %h", edges_received,
+                     expected_total, case_name, record));
+      edges_received++;
+      return;
+    end
+    expected = expected_edge(edges_received);
+    if (record !== expected) begin
+      edge_mismatches++;
+      fail($sformatf("%s edge %0d differs: center %0d/%0d neighbor %0d/%0d first %0d/%0d radial %s l1 %s l2 %s",
+                     case_name, edges_received, record[9:0], expected[9:0],
+                     record[19:10], expected[19:10], record[20], expected[20],
+                     agreement(record[116:21] === expected[116:21]),
+                     agreement(record[164:117] === expected[164:117]),
+                     agreement(record[244:165] === expected[244:165])));
+      if (edge_mismatches <= 3) begin
+        $display("    received %h", record);
+        $display("    expected %h", expected);
+      end
+    end
+    edges_received++;
+    if (edges_received == expected_total) begin
+      if (load_ready_rule == RULE_LOW) begin
+        load_ready_rule = RULE_NONE;
+      end
+    end
+  endfunction
+
+  function automatic bit choose_ready();
+    bit [31:0] draw;
+    draw = next_random(agent_random);
+    case (ready_mode)
+      READY_HOST: return ready_level;
+      READY_LIGHT: return (draw % 100) < 90;
+
+      // a long stall now and then fills the FIFO even where survivors are sparse
+      READY_BURSTS: return (cycle % 1200) < 950 && (draw % 100) < 90;
+      READY_RANDOM: begin
+        if (ready_regime_left == 0) begin
+          ready_regime = int'(next_random(agent_random) % 5);
+          ready_regime_left = 1 + int'(next_random(agent_random) % 48);
+        end
+        ready_regime_left--;
+        case (ready_regime)
+          0: return 1'b1;
+          1: return 1'b0;
+          2: return draw[7];
+          3: return (draw % 100) < 85;
+          default: return (draw % 100) < 15;
+        endcase
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // Core-side agent. After each clk edge it samples the outputs, checks both
+  // valid/ready ports and drives edge_i_ready and the load beats.
+  always @(posedge clk) begin : core_agent
+    bit edge_transfer;
+    bit load_transfer;
+    bit core_quiet;
+    bit core_suspended;
+    load_beat_t beat;
+    #(clk_sample_ns);
+    cycle++;
+
+    // transfers at the edge just passed
+    edge_transfer = prev_edge_valid && prev_edge_ready;
+    load_transfer = load_i_valid && prev_load_ready;
+
+    // core reset windows
+    if (!rst_n) begin
+      core_low_samples++;
+      core_high_samples = 0;
+    end else begin
+      core_low_samples = 0;
+      if (core_high_samples < 1000000) begin
+        core_high_samples++;
+      end
+    end
+    core_quiet = (!rst_n && core_low_samples >= 4) || (rst_n && core_high_samples <= 2);
+    core_suspended = !rst_n || core_high_samples <= 2;
+
+    // edge port
+    if (edge_transfer) begin
+      collect_edge(prev_edge_data);
+    end
+    if (!core_suspended && !prev_core_suspended && prev_edge_valid && !prev_edge_ready) begin
+      if (!edge_o_valid) begin
+        fail("edge_o_valid fell without a transfer");
+      end else if (edge_o_data !== prev_edge_data) begin
+        fail("edge_o_data changed without a transfer");
+      end
+    end
+    if (core_quiet && edge_o_valid) begin
+      fail("edge_o_valid is 1 during a core reset");
+    end
+    if (core_quiet && run_armed) begin
+      run_armed = 1'b0;
+      run_aborted = 1'b1;
+    end
+    if (!core_suspended && edge_o_valid && !run_armed && !stray_valid_reported) begin
+      fail("edge_o_valid is 1 with no run in progress");
+      stray_valid_reported = 1'b1;
+    end
+
+    // load port
+    if (load_transfer) begin
+      if (load_queue.size() == 0) begin
+        fail("bench: load transfer with an empty queue");
+      end else begin
+        beat = load_queue.pop_front();
+        if (beat.retag) begin
+          current_number[beat.index] = beat.number;
+        end
+        load_beats_transferred++;
+      end
+    end
+    if (core_quiet && load_o_ready) begin
+      fail("load_o_ready is 1 during a core reset");
+    end
+    if (rst_n && core_high_samples == 4 && !load_o_ready) begin
+      fail("load_o_ready is 0 in the first cycle after the core reset ends");
+    end
+    if (!core_suspended && load_ready_rule == RULE_HIGH && !load_o_ready) begin
+      fail("load_o_ready is 0 with no run active");
+    end
+    if (!core_suspended && load_ready_rule == RULE_LOW && load_o_ready) begin
+      fail("load_o_ready is 1 during a run");
+    end
+    if (prev_load_ready && !load_o_ready && load_ready_fall_cycle < 0) begin
+      load_ready_fall_cycle = cycle;
+      load_ready_fall_reset_samples = core_low_samples;
+    end
+
+    // drive the next cycle
+    prev_edge_valid = edge_o_valid;
+    prev_edge_data = edge_o_data;
+    edge_i_ready = choose_ready();
+    prev_edge_ready = edge_i_ready;
+    if (load_transfer || !load_i_valid) begin
+      if (load_queue.size() > 0 && int'(next_random(agent_random) % 100) >= load_gap_percent) begin
+        load_i_valid = 1'b1;
+        load_i_data = load_queue[0].data;
+      end else begin
+        load_i_valid = 1'b0;
+        load_i_data = {next_random(agent_random), next_random(agent_random)};
+      end
+    end
+    prev_load_ready = load_o_ready;
+    prev_core_suspended = core_suspended;
+  end
+
+  // Register-port monitor
+  bit host_write = 1'b0;
+  bit reg_prev_ack = 1'b0;
+  logic [31:0] reg_prev_rdata = '0;
+  bit reg_prev_suspended = 1'b1;
+  int reg_low_samples = 0;
+  int reg_high_samples = 0;
+
+  always @(posedge reg_clk) begin : register_monitor
+    bit reg_quiet;
+    bit reg_suspended;
+    #(REG_SAMPLE_NS);
+    if (!reg_rst_n) begin
+      reg_low_samples++;
+      reg_high_samples = 0;
+    end else begin
+      reg_low_samples = 0;
+      if (reg_high_samples < 1000000) begin
+        reg_high_samples++;
+      end
+    end
+    reg_quiet = (!reg_rst_n && reg_low_samples >= 4) || (reg_rst_n && reg_high_samples <= 2);
+    reg_suspended = !reg_rst_n || reg_high_samples <= 2;
+    if (reg_quiet && reg_o_ack) begin
+      fail("reg_o_ack is 1 during a register-port reset");
+    end
+    if (!reg_suspended && !reg_prev_suspended) begin
+      if (!reg_prev_ack && reg_o_ack && !reg_i_req) begin
+        fail("reg_o_ack rose with no request");
+      end
+      if (reg_prev_ack && !reg_o_ack && reg_i_req) begin
+        fail("reg_o_ack fell while the request was high");
+      end
+      if (reg_prev_ack && reg_o_ack && !host_write && reg_o_rdata !== reg_prev_rdata) begin
+        fail("reg_o_rdata changed while reg_o_ack was 1");
+      end
+    end
+    reg_prev_ack = reg_o_ack;
+    reg_prev_rdata = reg_o_rdata;
+    reg_prev_suspended = reg_suspended;
+  end
+
+  // Register host, a 4-phase master on reg_clk. Every access runs in this
+  // one process and callers only post it, because Verilator inlines each
+  // task at every call and the bench would otherwise build for minutes.
+  localparam int CHECK_NONE  = 0;
+  localparam int CHECK_DONE  = 1;
+  localparam int CHECK_VALUE = 2;
+
+  bit host_ack_seen = 1'b0;
+  real host_req_time = 0.0;
+  real host_ack_time = 0.0;
+  int host_edges_at_req = 0;
+  int host_edges_at_ack = 0;
+  int host_cycle_at_req = 0;
+  int host_cycle_at_ack = 0;
+
+  bit host_request_write = 1'b0;
+  bit [7:0] host_request_address = '0;
+  bit [31:0] host_request_data = '0;
+  int host_request_check = CHECK_NONE;
+  bit [31:0] host_request_expected = '0;
+  string host_request_what = "";
+  bit [31:0] host_result_data = '0;
+  bit host_result_completed = 1'b0;
+  int host_request_serial = 0;
+  int host_done_serial = 0;
+
+  task automatic reg_cycle();
+    @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+  endtask
+
+  function automatic void host_release();
+    reg_i_req = 1'b0;
+    reg_i_write = next_random(host_random) % 2 == 1;
+    reg_i_addr = 8'(next_random(host_random));
+    reg_i_wdata = next_random(host_random);
+  endfunction
+
+  initial begin : register_host
+    int waited;
+    forever begin
+      reg_cycle();
+      if (host_request_serial != host_done_serial) begin
+        host_result_completed = 1'b0;
+        host_ack_seen = 1'b0;
+        host_result_data = '0;
+
+        // acknowledge of the last access low
+        waited = 0;
+        while (reg_o_ack && reg_rst_n) begin
+          reg_cycle();
+          waited++;
+          if (waited > REG_TIMEOUT) begin
+            fail("reg_o_ack stays 1 before a request");
+            finish_test();
+          end
+        end
+
+        // request
+        if (reg_rst_n) begin
+          host_write = host_request_write;
+          reg_i_req = 1'b1;
+          reg_i_write = host_request_write;
+          reg_i_addr = host_request_address;
+          reg_i_wdata = host_request_data;
+          host_req_time = $realtime;
+          host_edges_at_req = edges_received;
+          host_cycle_at_req = cycle;
+
+          // acknowledge
+          waited = 0;
+          forever begin
+            reg_cycle();
+            if (!reg_rst_n || reg_o_ack) begin
+              break;
+            end
+            waited++;
+            if (waited > REG_TIMEOUT) begin
+              fail($sformatf("no acknowledge for a %s of 0x%02h", host_request_write ? "write" : "read",
+                             host_request_address));
+              finish_test();
+            end
+          end
+          if (reg_rst_n) begin
+            host_result_data = reg_o_rdata;
+            host_ack_seen = 1'b1;
+            host_ack_time = $realtime;
+            host_edges_at_ack = edges_received;
+            host_cycle_at_ack = cycle;
+            host_result_completed = 1'b1;
+          end
+          host_release();
+
+          // acknowledge low again
+          waited = 0;
+          while (reg_rst_n && reg_o_ack && host_result_completed) begin
+            reg_cycle();
+            waited++;
+            if (waited > REG_TIMEOUT) begin
+              fail($sformatf("reg_o_ack stays 1 after the request of 0x%02h fell", host_request_address));
+              finish_test();
+            end
+          end
+        end
+
+        // checks asked by the caller
+        if (host_request_check != CHECK_NONE && !host_result_completed) begin
+          fail($sformatf("%s of 0x%02h did not complete", host_request_write ? "write" : "read",
+                         host_request_address));
+        end else if (host_request_check == CHECK_VALUE && host_result_data !== host_request_expected) begin
+          fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", host_request_what,
+                         host_request_address, host_result_data, host_request_expected));
+        end
+        host_done_serial = host_request_serial;
+      end
+    end
+  end
+
+  task automatic host_post(input bit write, input bit [7:0] address, input bit [31:0] data,
+                           input int check, input bit [31:0] expected, input string what);
+    host_request_write = write;
+    host_request_address = address;
+    host_request_data = data;
+    host_request_check = check;
+    host_request_expected = expected;
+    host_request_what = what;
+    host_request_serial++;
+    while (host_done_serial != host_request_serial) begin
+      @(posedge reg_clk);
+    end
+  endtask
+
+  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit completed);
+    host_post(write, address, data, CHECK_NONE, '0, "");
+    read_data = host_result_data;
+    completed = host_result_completed;
+  endtask
+
+  task automatic reg_write(input bit [7:0] address, input bit [31:0] data);
+    host_post(1'b1, address, data, CHECK_DONE, '0, "");
+  endtask
+
+  task automatic reg_read(input bit [7:0] address, output bit [31:0] data);
+    host_post(1'b0, address, next_random(host_random), CHECK_DONE, '0, "");
+    data = host_result_data;
+  endtask
+
+  task automatic expect_reg(input bit [7:0] address, input bit [31:0] expected, input string what);
+    host_post(1'b0, address, next_random(host_random), CHECK_VALUE, expected, what);
+  endtask
+
+  // Bits held by each writable register
+  function automatic bit [31:0] field_mask(bit [7:0] address);
+    case (address)
+      REG_GRID:        return 32'h003F_3F3F;
+      REG_ATOMS:       return 32'h0000_07FF;
+      REG_BOX_X:       return 32'h0000_FFFF;
+      REG_BOX_Y:       return 32'h0000_FFFF;
+      REG_BOX_Z:       return 32'h0000_FFFF;
+      REG_CUTOFF_SQ:   return 32'hFFFF_FFFF;
+      REG_SEG_SHIFT:   return 32'h0000_001F;
+      REG_LOAD_TARGET: return 32'h03FF_0003;
+      default:         return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] load_target(bit [1:0] memory, int address);
+    return {6'd0, 10'(address), 14'd0, memory};
+  endfunction
+
+  // Parameter value of the case for a register
+  function automatic bit [31:0] case_register(bit [7:0] address);
+    return case_params[int'(address) - int'(REG_GRID)];
+  endfunction
+
+  // Resets
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(clk_reset_ns);
+    rst_n = 1'b0;
+    load_ready_rule = RULE_NONE;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(clk_reset_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_assert();
+    @(posedge reg_clk);
+    #(REG_RESET_NS);
+    reg_rst_n = 1'b0;
+  endtask
+
+  task automatic reg_reset_release();
+    @(posedge reg_clk);
+    #(REG_RESET_NS);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_both();
+    repeat (6) @(posedge reg_clk);
+    fork
+      reg_reset_release();
+      core_reset_release();
+    join
+    repeat (4) @(posedge reg_clk);
+    load_ready_rule = RULE_HIGH;
+  endtask
+
+  task automatic wait_for_request();
+    int waited;
+    waited = 0;
+    while (!reg_i_req) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1000) begin
+        fail("bench: no register request to meet");
+        finish_test();
+      end
+    end
+  endtask
+
+  // Load stream
+  function automatic void queue_beat(logic [63:0] data);
+    load_queue.push_back('{data: data, retag: 1'b0, index: 10'd0, number: 10'd0});
+  endfunction
+
+  function automatic void queue_retag(logic [63:0] data, int index, logic [9:0] number);
+    load_queue.push_back('{data: data, retag: 1'b1, index: 10'(index), number: number});
+  endfunction
+
+  function automatic void queue_junk(int count);
+    for (int beat = 0; beat < count; beat++) begin
+      queue_beat({next_random(host_random), next_random(host_random)});
+    end
+  endfunction
+
+  task automatic wait_load_drain();
+    int waited;
+    waited = 0;
+    while (load_queue.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 40000) begin
+        fail("load stream stalled");
+        finish_test();
+      end
+    end
+    repeat (2) @(posedge clk);
+  endtask
+
+  // Keeps only a beat that is already offered, as the sender must
+  function automatic void load_flush();
+    while (load_queue.size() > (load_i_valid ? 1 : 0)) begin
+      void'(load_queue.pop_back());
+    end
+  endfunction
+
+  // Runs
+  int run_start_cycle = 0;
+  int run_done_cycle = 0;
+  real run_start_ns = 0.0;
+  real run_end_ns = 0.0;
+  longint run_issued = 0;
+  longint run_active = 0;
+
+  function automatic void arm_run();
+    run_armed = 1'b1;
+    run_aborted = 1'b0;
+    stray_valid_reported = 1'b0;
+    expected_total = case_edge_count;
+    edges_received = 0;
+    edge_mismatches = 0;
+  endfunction
+
+  // Run procedures, one process for the same reason as the register host
+  localparam int DO_LOAD_CASE      = 1;
+  localparam int DO_LOAD_POSITIONS = 2;
+  localparam int DO_LOAD_CELLS     = 3;
+  localparam int DO_LOAD_TABLE     = 4;
+  localparam int DO_WRITE_PARAMS   = 5;
+  localparam int DO_START          = 6;
+  localparam int DO_WAIT_DONE      = 7;
+  localparam int DO_CHECK_RUN      = 8;
+
+  int procedure_command = 0;
+  string procedure_text = "";
+  bit procedure_flag = 1'b0;
+  int procedure_serial = 0;
+  int procedure_done = 0;
+
+  initial begin : run_procedures
+    forever begin
+      @(posedge clk);
+      if (procedure_serial != procedure_done) begin
+        case (procedure_command)
+          DO_LOAD_CASE:      do_load_case(procedure_text);
+          DO_LOAD_POSITIONS: do_load_positions();
+          DO_LOAD_CELLS:     do_load_cells();
+          DO_LOAD_TABLE:     do_load_table();
+          DO_WRITE_PARAMS:   do_write_params();
+          DO_START:          do_start(procedure_flag);
+          DO_WAIT_DONE:      do_wait_done();
+          DO_CHECK_RUN:      do_check_run();
+          default:           fail("bench: unknown procedure");
+        endcase
+        procedure_done = procedure_serial;
+      end
+    end
+  end
+
+  task automatic call_procedure(input int command, input string text, input bit flag);
+    procedure_command = command;
+    procedure_text = text;
+    procedure_flag = flag;
+    procedure_serial++;
+    while (procedure_done != procedure_serial) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    call_procedure(DO_LOAD_CASE, name, 1'b0);
+  endtask
+
+  task automatic load_positions();
+    call_procedure(DO_LOAD_POSITIONS, "", 1'b0);
+  endtask
+
+  task automatic load_cells();
+    call_procedure(DO_LOAD_CELLS, "", 1'b0);
+  endtask
+
+  task automatic load_table();
+    call_procedure(DO_LOAD_TABLE, "", 1'b0);
+  endtask
+
+  task automatic load_memories();
+    load_positions();
+    load_cells();
+    load_table();
+  endtask
+
+  task automatic write_params();
+    call_procedure(DO_WRITE_PARAMS, "", 1'b0);
+  endtask
+
+  task automatic start_run(input bit accepted);
+    call_procedure(DO_START, "", accepted);
+  endtask
+
+  task automatic wait_run_done();
+    call_procedure(DO_WAIT_DONE, "", 1'b0);
+  endtask
+
+  task automatic check_run();
+    call_procedure(DO_CHECK_RUN, "", 1'b0);
+  endtask
+
+  task automatic run_case();
+    start_run(1'b1);
+    wait_run_done();
+    check_run();
+  endtask
+
+  task automatic load_and_run(input string name);
+    load_case(name);
+    load_memories();
+    write_params();
+    run_case();
+  endtask
+
+  task automatic do_load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name};
+    case_name = name;
+    foreach (case_params[i]) begin
+      case_params[i] = '0;
+    end
+    foreach (case_edges[i]) begin
+      case_edges[i] = '0;
+    end
+    if (!file_exists({folder, "/params.hex"}) || !file_exists({folder, "/edges.hex"})) begin
+      fail($sformatf("case %s is missing params.hex or edges.hex", name));
+      finish_test();
+    end
+    $readmemh({folder, "/params.hex"}, case_params);
+    case_atoms = int'(case_params[7]);
+    case_edge_count = int'(case_params[8]);
+    if (case_atoms > MAX_ATOMS || case_edge_count > MAX_EDGES) begin
+      fail($sformatf("case %s is larger than the bench holds", name));
+      finish_test();
+    end
+    if (case_atoms > 0) begin
+      $readmemh({folder, "/positions.hex"}, case_positions);
+    end
+    if (file_exists({folder, "/cells.hex"})) begin
+      $readmemh({folder, "/cells.hex"}, case_cells);
+    end
+    if (file_exists({folder, "/table.hex"})) begin
+      $readmemh({folder, "/table.hex"}, case_table);
+    end
+    if (case_edge_count > 0) begin
+      $readmemh({folder, "/edges.hex"}, case_edges);
+    end
+
+    // number to index map
+    foreach (number_index[i]) begin
+      number_index[i] = -1;
+    end
+    for (int index = 0; index < case_atoms; index++) begin
+      int number;
+      number = int'(case_positions[index][57:48]);
+      current_number[index] = case_positions[index][57:48];
+      number_index[number] = (number_index[number] == -1) ? index : -2;
+    end
+    remap_numbers = 1'b0;
+    note($sformatf("case %s: %0d atoms, %0d edges, ISSUED %0d for LANES = %0d", name,
+                   case_atoms, case_edge_count, expected_issued(), LANES));
+  endtask
+
+  task automatic do_load_positions();
+    reg_write(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, 0));
+    for (int index = 0; index < case_atoms; index++) begin
+      queue_retag(case_positions[index], index, case_positions[index][57:48]);
+    end
+    wait_load_drain();
+  endtask
+
+  // The upper half of a cell beat is ignored, so it carries noise
+  task automatic do_load_cells();
+    reg_write(REG_LOAD_TARGET, load_target(TARGET_CELLS, 0));
+    for (int row = 0; row < 256; row++) begin
+      queue_beat({next_random(host_random), case_cells[row]});
+    end
+    wait_load_drain();
+  endtask
+
+  task automatic do_load_table();
+    reg_write(REG_LOAD_TARGET, load_target(TARGET_TABLE, 0));
+    for (int row = 0; row < 64; row++) begin
+      for (int part = 0; part < 4; part++) begin
+        queue_beat(case_table[row][part*64 +: 64]);
+      end
+    end
+    wait_load_drain();
+  endtask
+
+  task automatic do_write_params();
+    for (bit [7:0] address = REG_GRID; address <= REG_SEG_SHIFT; address++) begin
+      reg_write(address, case_register(address));
+    end
+  endtask
+
+  task automatic do_start(input bit accepted);
+    if (accepted) begin
+      arm_run();
+      load_ready_rule = RULE_NONE;
+    end else begin
+      load_ready_rule = RULE_HIGH;
+    end
+    reg_write(REG_CONTROL, 32'h1);
+    run_start_cycle = host_cycle_at_req;
+    run_start_ns = host_req_time;
+    if (accepted && !run_aborted && edges_received < expected_total) begin
+      load_ready_rule = RULE_LOW;
+    end
+  endtask
+
+  task automatic do_wait_done();
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [31:0] issued_seen;
+    int progress_cycle;
+    int edges_seen;
+    issued_seen = '0;
+    progress_cycle = cycle;
+    edges_seen = edges_received;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[0]) begin
+        break;
+      end
+
+      // counters read during a run
+      reg_read(REG_EDGES, value);
+      if (!run_aborted && (int'(value) < host_edges_at_req || int'(value) > host_edges_at_ack)) begin
+        fail($sformatf("EDGES reads %0d during the run, while %0d to %0d edges were transferred",
+                       value, host_edges_at_req, host_edges_at_ack));
+      end
+      reg_read(REG_ISSUED, value);
+      if (value < issued_seen || value > expected_issued()) begin
+        fail($sformatf("ISSUED reads %0d during the run after %0d, final %0d", value, issued_seen,
+                       expected_issued()));
+      end
+      if (value != issued_seen || edges_received != edges_seen) begin
+        progress_cycle = cycle;
+      end
+      issued_seen = value;
+      edges_seen = edges_received;
+      if (cycle - progress_cycle > STUCK_CYCLES) begin
+        fail($sformatf("run of %s makes no progress: %0d of %0d edges, ISSUED %0d", case_name,
+                       edges_received, expected_total, value));
+        finish_test();
+      end
+    end
+    run_done_cycle = host_cycle_at_ack;
+    run_end_ns = host_ack_time;
+  endtask
+
+  task automatic do_check_run();
+    bit [31:0] value;
+    repeat (100) @(posedge clk);
+    if (edges_received != expected_total) begin
+      fail($sformatf("%s: %0d edges received, %0d expected", case_name, edges_received, expected_total));
+    end
+    expect_reg(REG_STATUS, case_params[12], {case_name, " STATUS after the run"});
+    expect_reg(REG_EDGES, case_params[8], {case_name, " EDGES"});
+    reg_read(REG_ISSUED, value);
+    run_issued = longint'(value);
+    if (value != expected_issued()) begin
+      fail($sformatf("%s: ISSUED %0d, expected %0d for LANES = %0d (lines for 4, 3, 2 lanes: %0d %0d %0d)",
+                     case_name, value, expected_issued(), LANES, case_params[9], case_params[10],
+                     case_params[11]));
+    end
+    reg_read(REG_ACTIVE, value);
+    run_active = longint'(value);
+    if (run_issued > 0 && (run_active < run_issued ||
+                           run_active > longint'(run_done_cycle) - longint'(run_start_cycle))) begin
+      fail($sformatf("%s: ACTIVE %0d outside %0d to %0d", case_name, run_active, run_issued,
+                     run_done_cycle - run_start_cycle));
+    end
+    run_armed = 1'b0;
+    load_ready_rule = RULE_HIGH;
+    note($sformatf("run %s: %0d edges, %0d mismatches, ISSUED %0d, ACTIVE %0d, %0d cycles", case_name,
+                   edges_received, edge_mismatches, run_issued, run_active, run_done_cycle - run_start_cycle));
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    longint tenths;
+    watchdog_ns = 60000.0;
+    ready_mode = READY_ALWAYS;
+    load_case(CASE_WORKLOAD);
+    load_memories();
+    write_params();
+    run_case();
+    if (run_active == 0) begin
+      fail("ACTIVE is 0 after the workload");
+      return;
+    end
+    tenths = (run_issued * 1000 + run_active / 2) / run_active;
+    $display("FIGURE issue_pct %0d.%0d", tenths / 10, tenths % 10);
+    $display("FIGURE run_start_ns %0d", longint'(run_start_ns));
+    $display("FIGURE run_end_ns %0d", longint'(run_end_ns));
+    if (run_issued * 100 < run_active * 95) begin
+      fail($sformatf("issue share %0d.%0d%% is below 95%%", tenths / 10, tenths % 10));
+    end
+  endtask
+
+  // Random edge back-pressure on close pairs
+  task automatic test_backpressure();
+    watchdog_ns = 60000.0;
+    ready_mode = READY_RANDOM;
+    load_gap_percent = 30;
+    load_case(CASE_CLOSE);
+    load_memories();
+    load_gap_percent = 0;
+    write_params();
+    run_case();
+  endtask
+
+  // Long stretches of edge_i_ready low in mid-run
+  task automatic test_longstall();
+    bit [31:0] status;
+    bit [31:0] issued_early;
+    bit [31:0] issued_late;
+    bit [31:0] edges_count;
+    int stall_cycles;
+    int stall_start;
+    int stalls;
+    watchdog_ns = 30000.0;
+    ready_mode = READY_HOST;
+    ready_level = 1'b1;
+    load_case(CASE_MEDIUM);
+    load_memories();
+    write_params();
+    start_run(1'b1);
+    stalls = 0;
+    while (edges_received < expected_total - 8 && stalls < 4) begin
+      repeat (host_range(30, 150)) @(posedge clk);
+      if (edges_received >= expected_total - 8) begin
+        break;
+      end
+
+      // stall
+      stall_cycles = host_range(450, 700);
+      stall_start = cycle;
+      ready_level = 1'b0;
+      stalls++;
+      repeat (300) @(posedge clk);
+      reg_read(REG_ISSUED, issued_early);
+      reg_read(REG_STATUS, status);
+      if (status != STATUS_BUSY) begin
+        fail($sformatf("STATUS 0x%08h during an output stall", status));
+      end
+      while (cycle - stall_start < stall_cycles - 40) begin
+        @(posedge clk);
+      end
+      reg_read(REG_ISSUED, issued_late);
+      reg_read(REG_EDGES, edges_count);
+      if (int'(edges_count) != edges_received) begin
+        fail($sformatf("EDGES %0d during a stall, %0d transferred", edges_count, edges_received));
+      end
+      if (expected_total - edges_received > 64 && issued_late != issued_early) begin
+        fail($sformatf("the walker kept issuing during a long output stall: ISSUED %0d then %0d",
+                       issued_early, issued_late));
+      end
+      note($sformatf("stall of %0d cycles at edge %0d, ISSUED %0d", cycle - stall_start, edges_received,
+                     issued_late));
+      ready_level = 1'b1;
+    end
+    if (stalls < 2) begin
+      fail("the run ended before two long stalls");
+    end
+    wait_run_done();
+    check_run();
+  endtask
+
+  // Core reset alone
+  task automatic test_reset_core();
+    bit [31:0] value;
+    bit completed;
+    bit begun;
+    int latency;
+    int begun_trials;
+    int window_trials;
+    real release_time;
+    real assert_time;
+    watchdog_ns = 60000.0;
+    ready_mode = READY_RANDOM;
+    load_case(CASE_MEDIUM);
+    if (!numbers_unique()) begin
+      fail("case atom numbers are not unique");
+      return;
+    end
+    load_memories();
+    write_params();
+
+    // mid-run, with a register read in flight
+    start_run(1'b1);
+    while (edges_received < expected_total / 3) begin
+      @(posedge clk);
+    end
+    ready_mode = READY_HOST;
+    ready_level = 1'b0;
+    repeat (40) @(posedge clk);
+    if (!edge_o_valid) begin
+      fail("bench: no record waits on the edge port before the core reset");
+    end
+    fork
+      reg_access(1'b0, REG_STATUS, 32'h0, value, completed);
+      begin
+        wait_for_request();
+        repeat (2) @(posedge reg_clk);
+        core_reset_assert();
+        repeat (8) @(posedge clk);
+
+        // a load beat waits for the end of the reset, atom 0 retagged
+        remap_numbers = 1'b1;
+        queue_retag(retagged_record(0, current_number[0] ^ 10'h2AA), 0, current_number[0] ^ 10'h2AA);
+        core_reset_release();
+      end
+    join
+    if (!completed) begin
+      fail("a register read met by a core reset did not complete");
+    end else if (value != STATUS_BUSY && value != 32'h0) begin
+      fail($sformatf("STATUS read across a core reset gives 0x%08h", value));
+    end
+    if (!run_aborted) begin
+      fail("the run was not stopped by the core reset");
+    end
+    ready_mode = READY_RANDOM;
+    repeat (8) @(posedge clk);
+    if (load_queue.size() != 0) begin
+      fail("the load beat offered at the end of the core reset was not taken");
+    end
+    note($sformatf("mid-run core reset after %0d of %0d edges", edges_received, expected_total));
+
+    // reset values
+    expect_reg(REG_STATUS, 32'h0, "STATUS after a core reset");
+    for (bit [7:0] address = REG_GRID; address <= REG_SEG_SHIFT; address++) begin
+      expect_reg(address, 32'h0, "parameter after a core reset");
+    end
+    expect_reg(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, 1), "LOAD_TARGET after one beat");
+    expect_reg(REG_ISSUED, 32'h0, "ISSUED after a core reset");
+    expect_reg(REG_ACTIVE, 32'h0, "ACTIVE after a core reset");
+    expect_reg(REG_EDGES, 32'h0, "EDGES after a core reset");
+
+    // a write raised during the reset waits for its end
+    fork
+      begin
+        core_reset_assert();
+        assert_time = $realtime;
+        repeat (14) @(posedge clk);
+        core_reset_release();
+        release_time = $realtime;
+      end
+      begin
+        while (rst_n) begin
+          @(posedge clk);
+        end
+        repeat (3) @(posedge clk);
+        reg_write(REG_BOX_X, 32'h0000_1234);
+      end
+    join
+    if (host_ack_time <= release_time) begin
+      fail("a register access was acknowledged while the core was in reset");
+    end
+    expect_reg(REG_BOX_X, 32'h0000_1234, "write raised during a core reset");
+    expect_reg(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, 0), "LOAD_TARGET after a core reset");
+    load_ready_rule = RULE_HIGH;
+
+    // the memories are kept through the resets
+    write_params();
+    run_case();
+
+    // mid-load
+    reg_write(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, 0));
+    for (int index = 0; index < case_atoms; index++) begin
+      queue_beat(case_positions[index]);
+    end
+    while (load_queue.size() > case_atoms / 2) begin
+      @(posedge clk);
+    end
+    core_reset_assert();
+    repeat (6) @(posedge clk);
+    core_reset_release();
+    wait_load_drain();
+    load_ready_rule = RULE_HIGH;
+    load_positions();
+    remap_numbers = 1'b0;
+    note("mid-load core reset, positions reloaded");
+
+    // The core must perform a start once even when rst_n falls between its
+    // acknowledge and reg_clk sampling it. The bench cannot see that instant,
+    // so it times the fall of load_o_ready after a start and then sweeps the
+    // reset across it. A fall of load_o_ready within two samples of rst_n
+    // falling cannot come from the reset, so there the start had begun.
+    write_params();
+    load_ready_fall_cycle = -1;
+    run_case();
+    latency = load_ready_fall_cycle - run_start_cycle;
+    begun_trials = 0;
+    window_trials = 0;
+    for (int delay = latency - 5; delay <= latency + 1; delay++) begin
+      write_params();
+      arm_run();
+      load_ready_rule = RULE_NONE;
+      load_ready_fall_cycle = -1;
+      fork
+        reg_access(1'b1, REG_CONTROL, 32'h1, value, completed);
+        begin
+          wait_for_request();
+          repeat (delay > 0 ? delay : 0) @(posedge clk);
+          core_reset_assert();
+          assert_time = $realtime;
+          repeat (6) @(posedge clk);
+          core_reset_release();
+        end
+      join
+      repeat (8) @(posedge clk);
+      load_ready_rule = RULE_HIGH;
+      run_armed = 1'b0;
+      begun = load_ready_fall_cycle >= 0 && load_ready_fall_reset_samples <= 2;
+      if (!completed) begin
+        fail("a start met by a core reset did not complete");
+      end
+      reg_read(REG_STATUS, value);
+      if (begun) begin
+        begun_trials++;
+        if (host_ack_time > assert_time) begin
+          window_trials++;
+        end
+        if (value != 32'h0) begin
+          fail($sformatf("a start begun before a core reset left STATUS 0x%08h, so it was performed again", value));
+        end
+      end else if (value != 32'h0 && value != STATUS_RESET_START) begin
+        fail($sformatf("STATUS 0x%08h after a start met by a core reset", value));
+      end
+    end
+    if (window_trials == 0) begin
+      fail("bench: no core reset fell between a start and reg_clk seeing its acknowledge");
+    end
+    note($sformatf("start met by a core reset: %0d of 7 trials begun, %0d inside the acknowledge window",
+                   begun_trials, window_trials));
+    expect_reg(REG_GRID, 32'h0, "GRID after a core reset");
+
+    // a start that the core had not begun is performed once after the reset
+    fork
+      begin
+        core_reset_assert();
+        repeat (14) @(posedge clk);
+        core_reset_release();
+      end
+      begin
+        while (rst_n) begin
+          @(posedge clk);
+        end
+        repeat (3) @(posedge clk);
+        reg_write(REG_CONTROL, 32'h1);
+      end
+    join
+    load_ready_rule = RULE_HIGH;
+    repeat (20) @(posedge clk);
+    expect_reg(REG_STATUS, STATUS_RESET_START, "start raised during a core reset");
+
+    // a clean run afterwards
+    write_params();
+    run_case();
+  endtask
+
+  // Register-port reset alone
+  task automatic test_reset_reg();
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] status;
+    bit completed;
+    bit ack_before_reset;
+    bit started;
+    int start_cycle;
+    watchdog_ns = 60000.0;
+    ready_mode = READY_RANDOM;
+    load_case(CASE_MEDIUM);
+    load_memories();
+    write_params();
+
+    // mid-run and mid-access
+    start_run(1'b1);
+    while (edges_received < expected_total / 4) begin
+      @(posedge clk);
+    end
+    fork
+      reg_access(1'b0, REG_STATUS, 32'h0, value, completed);
+      begin
+        wait_for_request();
+        repeat (2) @(posedge reg_clk);
+        reg_reset_assert();
+        repeat (5) @(posedge reg_clk);
+        reg_reset_release();
+      end
+    join
+
+    // an access in the first cycle after the reset ends
+    reg_cycle();
+    expect_reg(REG_ID, ID_VALUE, "first access after a register-port reset");
+    reg_read(REG_STATUS, status);
+    if (status != STATUS_BUSY && status != STATUS_DONE) begin
+      fail($sformatf("STATUS 0x%08h after a register-port reset in mid-run", status));
+    end
+
+    // mid-run, host idle
+    repeat (200) @(posedge clk);
+    reg_reset_assert();
+    repeat (4) @(posedge reg_clk);
+    reg_reset_release();
+    reg_cycle();
+    expect_reg(REG_ID, ID_VALUE, "first access after a register-port reset");
+    if (run_aborted) begin
+      fail("a register-port reset stopped the run");
+    end
+    for (bit [7:0] address = REG_GRID; address <= REG_SEG_SHIFT; address++) begin
+      expect_reg(address, case_register(address) & field_mask(address), "parameter after a register-port reset");
+    end
+    wait_run_done();
+    check_run();
+
+    // a load stream goes on through a register-port reset
+    reg_write(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, 0));
+    for (int index = 0; index < case_atoms; index++) begin
+      queue_beat(case_positions[index]);
+    end
+    repeat (case_atoms / 3) @(posedge clk);
+    reg_reset_assert();
+    repeat (4) @(posedge reg_clk);
+    reg_reset_release();
+    wait_load_drain();
+    reg_cycle();
+    expect_reg(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, case_atoms), "after a load across a register-port reset");
+
+    // writes met by the reset at every step of the handshake
+    for (int step = 0; step < 12; step++) begin
+      reg_read(REG_BOX_Y, old_value);
+      new_value = 32'(16'h1357 + 16'(step) * 16'h0911);
+      ack_before_reset = 1'b0;
+      fork
+        reg_access(1'b1, REG_BOX_Y, new_value, value, completed);
+        begin
+          wait_for_request();
+          repeat (step) @(posedge reg_clk);
+          reg_reset_assert();
+          ack_before_reset = host_ack_seen;
+          repeat (4) @(posedge reg_clk);
+          reg_reset_release();
+        end
+      join
+      reg_cycle();
+      expect_reg(REG_ID, ID_VALUE, "first access after a register-port reset");
+      reg_read(REG_BOX_Y, value);
+      if (ack_before_reset && value != new_value) begin
+        fail($sformatf("write acknowledged before a register-port reset was lost (step %0d)", step));
+      end else if (value != new_value && value != old_value) begin
+        fail($sformatf("BOX_Y reads 0x%08h after a register-port reset (step %0d)", value, step));
+      end
+    end
+    reg_write(REG_BOX_Y, case_register(REG_BOX_Y));
+
+    // start met by the reset
+    arm_run();
+    load_ready_rule = RULE_NONE;
+    fork
+      reg_access(1'b1, REG_CONTROL, 32'h1, value, completed);
+      begin
+        wait_for_request();
+        repeat (3) @(posedge reg_clk);
+        reg_reset_assert();
+        repeat (4) @(posedge reg_clk);
+        reg_reset_release();
+      end
+    join
+    start_cycle = host_cycle_at_req;
+    reg_cycle();
+    repeat (300) @(posedge clk);
+    reg_read(REG_STATUS, status);
+    started = status[0] || edges_received > 0;
+    if (started) begin
+      note("the start met by a register-port reset was performed");
+      run_start_cycle = start_cycle;
+      wait_run_done();
+      check_run();
+    end else begin
+      note("the start met by a register-port reset was not performed");
+      if (status != STATUS_DONE) begin
+        fail($sformatf("STATUS 0x%08h after a start dropped by a register-port reset", status));
+      end
+      run_armed = 1'b0;
+      load_ready_rule = RULE_HIGH;
+    end
+
+    // a clean run afterwards
+    run_case();
+  endtask
+
+  // Registers, load targets and requests that meet
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] written [0:255];
+    bit [31:0] target_before;
+    int segment;
+    int stream_start;
+    int new_address;
+    int queued;
+    int taken;
+    int first_address;
+    logic [9:0] tag;
+    watchdog_ns = 90000.0;
+    ready_mode = READY_LIGHT;
+    load_case(CASE_MEDIUM);
+    if (!numbers_unique() || case_atoms > 900) begin
+      fail("case does not suit the register test");
+      return;
+    end
+
+    // reset values
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    for (bit [7:0] address = REG_CONTROL; address <= REG_LAST; address++) begin
+      expect_reg(address, 32'h0, "reset value");
+    end
+
+    // write and read back
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      for (bit [7:0] address = REG_GRID; address <= REG_SEG_SHIFT; address++) begin
+        case (pattern)
+          0: written[address] = 32'hFFFF_FFFF;
+          3: written[address] = 32'h0;
+          default: written[address] = next_random(host_random);
+        endcase
+        reg_write(address, written[address]);
+      end
+      written[REG_LOAD_TARGET] = load_target(TARGET_POSITIONS, host_range(0, 1023));
+      reg_write(REG_LOAD_TARGET, written[REG_LOAD_TARGET]);
+      for (bit [7:0] address = REG_GRID; address <= REG_LOAD_TARGET; address++) begin
+        expect_reg(address, written[address] & field_mask(address), "read back");
+      end
+    end
+
+    // address bits above the memory's width read 0
+    for (int memory = 0; memory < 4; memory++) begin
+      value = {6'd0, 10'(host_range(0, 1023)), 14'd0, 2'(memory)};
+      reg_write(REG_LOAD_TARGET, value | 32'hFC00_FFFC);
+      value[25:16] = value[25:16] & ((memory == 1) ? 10'h0FF : (memory == 2) ? 10'h03F : 10'h3FF);
+      expect_reg(REG_LOAD_TARGET, value, "LOAD_TARGET read back");
+    end
+
+    // CONTROL bits other than START do nothing
+    reg_write(REG_CONTROL, 32'hFFFF_FFFE);
+    repeat (20) @(posedge clk);
+    expect_reg(REG_STATUS, 32'h0, "STATUS after CONTROL without START");
+    expect_reg(REG_CONTROL, 32'h0, "CONTROL");
+
+    // unlisted addresses read 0 and ignore writes
+    for (bit [7:0] address = REG_GRID; address <= REG_SEG_SHIFT; address++) begin
+      written[address] = 32'(address) * 32'h0101_0101 + 32'h0012_3400;
+      reg_write(address, written[address]);
+    end
+    for (int address = int'(REG_LAST) + 1; address < 256; address++) begin
+      reg_write(8'(address), next_random(host_random));
+    end
+    for (bit [7:0] address = REG_GRID; address <= REG_SEG_SHIFT; address++) begin
+      expect_reg(address, written[address] & field_mask(address), "after writes to unlisted addresses");
+    end
+    expect_reg(REG_ID, ID_VALUE, "ID after writes to unlisted addresses");
+    expect_reg(REG_STATUS, 32'h0, "STATUS after writes to unlisted addresses");
+    for (int address = int'(REG_LAST) + 1; address < 256; address++) begin
+      expect_reg(8'(address), 32'h0, "unlisted address");
+    end
+
+    // every memory through its target
+    load_positions();
+    expect_reg(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, case_atoms % 1024), "after the positions");
+    load_cells();
+    expect_reg(REG_LOAD_TARGET, load_target(TARGET_CELLS, 0), "after 256 cell rows");
+
+    // a table row restarts when LOAD_TARGET is written
+    reg_write(REG_LOAD_TARGET, load_target(TARGET_TABLE, 0));
+    queue_junk(3);
+    wait_load_drain();
+    expect_reg(REG_LOAD_TARGET, load_target(TARGET_TABLE, 0), "after three table beats");
+    load_table();
+    expect_reg(REG_LOAD_TARGET, load_target(TARGET_TABLE, 0), "after 64 table rows");
+
+    // a partial row is never written
+    for (int part = 1; part < 4; part++) begin
+      segment = int'((case_params[5] >> case_params[6]) * 32'(part) / 4);
+      reg_write(REG_LOAD_TARGET, load_target(TARGET_TABLE, segment));
+      queue_junk(3);
+      wait_load_drain();
+      expect_reg(REG_LOAD_TARGET, load_target(TARGET_TABLE, segment), "after a partial table row");
+    end
+
+    // memory 3 drops its beats and wraps its address at 1024
+    reg_write(REG_LOAD_TARGET, load_target(TARGET_NONE, 1020));
+    queue_junk(16);
+    wait_load_drain();
+    target_before = load_target(TARGET_NONE, 12);
+    expect_reg(REG_LOAD_TARGET, target_before, "after 16 beats to memory 3");
+
+    // writes and a start during a run are ignored, with the output held
+    write_params();
+    ready_mode = READY_HOST;
+    ready_level = 1'b0;
+    start_run(1'b1);
+    for (bit [7:0] address = REG_GRID; address <= REG_SEG_SHIFT; address++) begin
+      expect_reg(address, case_register(address) & field_mask(address), "parameter during a run");
+    end
+    for (bit [7:0] address = REG_GRID; address <= REG_LOAD_TARGET; address++) begin
+      reg_write(address, ~case_register(address));
+    end
+    reg_write(REG_CONTROL, 32'h1);
+    for (bit [7:0] address = REG_GRID; address <= REG_SEG_SHIFT; address++) begin
+      expect_reg(address, case_register(address) & field_mask(address), "parameter written during a run");
+    end
+    expect_reg(REG_LOAD_TARGET, target_before, "LOAD_TARGET written during a run");
+    expect_reg(REG_STATUS, STATUS_BUSY, "STATUS after a start during a run");
+    expect_reg(REG_EDGES, 32'h0, "EDGES with the output held");
+    if (edges_received != 0) begin
+      fail("edges left while edge_i_ready was 0");
+    end
+    ready_mode = READY_LIGHT;
+    wait_run_done();
+    check_run();
+    repeat (300) @(posedge clk);
+    expect_reg(REG_STATUS, STATUS_DONE, "STATUS well after a run with an ignored start");
+
+    // read-only registers ignore writes
+    for (bit [7:0] address = REG_ID; address <= REG_LAST; address++) begin
+      if (address == REG_ID || address == REG_STATUS || address >= REG_ISSUED) begin
+        reg_read(address, value);
+        reg_write(address, ~value);
+        expect_reg(address, value, "read-only register after a write");
+      end
+    end
+
+    // start while load beats stream in
+    remap_numbers = 1'b1;
+    first_address = 1022;
+    reg_write(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, first_address));
+    stream_start = load_beats_transferred;
+    queue_junk(2);
+    for (int index = 0; index < 48 && index < case_atoms; index++) begin
+      tag = current_number[index] ^ 10'h2AA;
+      queue_retag(retagged_record(index, tag), index, tag);
+    end
+    queued = load_queue.size();
+    start_run(1'b1);
+    taken = load_beats_transferred - stream_start;
+    if (taken >= queued) begin
+      fail("the start waited for the whole load stream");
+    end else if (taken <= 2) begin
+      fail("bench: the start came before the load stream reached the atoms");
+    end
+    note($sformatf("start met by the load stream, %0d of %0d beats taken before its acknowledge", taken, queued));
+    wait_run_done();
+    check_run();
+    load_flush();
+    wait_load_drain();
+    taken = load_beats_transferred - stream_start;
+    expect_reg(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, (first_address + taken) % 1024),
+               "LOAD_TARGET after a start met by beats");
+
+    // LOAD_TARGET written while beats stream in
+    reg_write(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, 0));
+    new_address = 960;
+    queued = 40;
+    for (int index = 0; index < queued; index++) begin
+      queue_beat(retagged_record(index, current_number[index] ^ 10'h155));
+    end
+    reg_write(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, new_address));
+    wait_load_drain();
+    reg_read(REG_LOAD_TARGET, value);
+    taken = int'(value[25:16]) - new_address;
+    if (value[1:0] != TARGET_POSITIONS || taken < 0 || taken > queued) begin
+      fail($sformatf("LOAD_TARGET reads 0x%08h after a write met by beats", value));
+    end else if (taken == 0 || taken == queued) begin
+      fail("bench: the LOAD_TARGET write did not meet the load stream");
+    end else begin
+      for (int index = 0; index < queued - taken; index++) begin
+        current_number[index] = current_number[index] ^ 10'h155;
+      end
+      note($sformatf("LOAD_TARGET write met the stream: %0d beats before, %0d after", queued - taken, taken));
+    end
+    run_case();
+  endtask
+
+  // Walker and basis edge cases
+  task automatic test_edges();
+    watchdog_ns = 80000.0;
+    ready_mode = READY_BURSTS;
+    for (int number = 0; edge_case_name(number) != ""; number++) begin
+      load_and_run(edge_case_name(number));
+    end
+  endtask
+
+  // Refused starts
+  task automatic test_refused();
+    bit [31:0] counters [0:2];
+    watchdog_ns = 30000.0;
+    ready_mode = READY_LIGHT;
+    load_and_run(CASE_SMALL);
+    for (int index = 0; index < 3; index++) begin
+      reg_read(REG_ISSUED + 8'(index), counters[index]);
+    end
+    for (int number = 0; refused_case_name(number) != ""; number++) begin
+      load_case(refused_case_name(number));
+      if (!(case_params[12] & STATUS_REFUSED) || case_edge_count != 0) begin
+        fail($sformatf("case %s is not a refused start", case_name));
+      end
+      write_params();
+      start_run(1'b0);
+      repeat (100) @(posedge clk);
+      expect_reg(REG_STATUS, case_params[12], {case_name, " STATUS"});
+      for (int index = 0; index < 3; index++) begin
+        expect_reg(REG_ISSUED + 8'(index), counters[index], "counter after a refused start");
+      end
+    end
+    load_and_run(CASE_SMALL);
+  endtask
+
+  // Test selection
+  initial begin : main
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    agent_random = agent_random ^ (32'(seed) * 32'h0001_0DCD);
+    host_random = host_random ^ (32'(seed) * 32'h0019_660D);
+    if (agent_random == 0) agent_random = 32'h1;
+    if (host_random == 0) host_random = 32'h1;
+    #(0.001);
+    $display("exshaw_nlf_tb: test %s, seed %0d, clk %0.3f ns, reg_clk %0.1f ns, ISSUED against the LANES = %0d line",
+             test_name, seed, clk_period_ns, REG_PERIOD_NS, LANES);
+    reset_both();
+    case (test_name)
+      "workload":     test_workload();
+      "backpressure": test_backpressure();
+      "longstall":    test_longstall();
+      "reset_core":   test_reset_core();
+      "reset_reg":    test_reset_reg();
+      "registers":    test_registers();
+      "edges":        test_edges();
+      "refused":      test_refused();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20) @(posedge clk);
+    finish_test();
+  end
+
+endmodule
