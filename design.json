@@ -63,6 +63,7 @@
       "+test=reset_reg",
       "+test=registers",
       "+test=edges",
+      "+test=edges +ready=random +seed=2",
       "+test=refused"
     ]
   },

@@ -5,17 +5,17 @@
 // (row i beside row i + 9). Bit k of NEGATIVE subtracts square k instead of
 // adding it, and bit k of DOUBLE doubles it, for up to three squares. Terms
 // of negative weight are entered inverted, and the last row carries the
-// constant that this owes, plus BIAS.
-// The rows add up, modulo 2^WIDTH, to BIAS plus the scaled sum of squares.
+// constant that this owes, plus BIAS. The rows add up, modulo 2^WIDTH, to
+// BIAS plus the scaled sum of squares.
 module nlf_square_rows #(
-  parameter int     TERMS         = 2,
-  parameter bit [2:0] NEGATIVE    = 3'b010,
-  parameter bit [2:0] DOUBLE      = 3'b000,
-  parameter int     WIDTH         = 33,
-  parameter longint BIAS          = 0
+  parameter int       TERMS    = 2,
+  parameter bit [2:0] NEGATIVE = 3'b010,
+  parameter bit [2:0] DOUBLE   = 3'b000,
+  parameter int       WIDTH    = 33,
+  parameter longint   BIAS     = 0
 ) (
-  input  logic [TERMS-1:0][15:0]          values,
-  output logic [9*TERMS:0][WIDTH-1:0]     rows
+  input  logic [TERMS-1:0][15:0]      values,
+  output logic [9*TERMS:0][WIDTH-1:0] rows
 );
 
   localparam int ROWS = 9 * TERMS;

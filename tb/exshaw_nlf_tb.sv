@@ -75,6 +75,8 @@ module exshaw_nlf_tb;
       1: return "edge_full";
       2: return "edge_long_cutoff";
       3: return "edge_rounding";
+      4: return "edge_sparse";
+      5: return "edge_dense";
       default: return "";
     endcase
   endfunction
@@ -323,6 +325,11 @@ module exshaw_nlf_tb;
   int load_ready_fall_cycle = -1;
   int load_ready_fall_reset_samples = 0;
 
+  // edge_i_ready is held low once this many edges have left, -1 for never
+  int hold_from_edge = -1;
+  int last_edge_cycle = -1;
+  int load_ready_rise_cycle = -1;
+
   function automatic string agreement(bit equal);
     return equal ? "ok" : "differ";
   endfunction
@@ -355,6 +362,7 @@ module exshaw_nlf_tb;
     end
     edges_received++;
     if (edges_received == expected_total) begin
+      last_edge_cycle = cycle;
       if (load_ready_rule == RULE_LOW) begin
         load_ready_rule = RULE_NONE;
       end
@@ -467,11 +475,17 @@ module exshaw_nlf_tb;
       load_ready_fall_cycle = cycle;
       load_ready_fall_reset_samples = core_low_samples;
     end
+    if (!prev_load_ready && load_o_ready && last_edge_cycle >= 0 && load_ready_rise_cycle < 0) begin
+      load_ready_rise_cycle = cycle;
+    end
 
     // drive the next cycle
     prev_edge_valid = edge_o_valid;
     prev_edge_data = edge_o_data;
     edge_i_ready = choose_ready();
+    if (hold_from_edge >= 0 && edges_received >= hold_from_edge) begin
+      edge_i_ready = 1'b0;
+    end
     prev_edge_ready = edge_i_ready;
     if (load_transfer || !load_i_valid) begin
       if (load_queue.size() > 0 && int'(next_random(agent_random) % 100) >= load_gap_percent) begin
@@ -804,6 +818,8 @@ module exshaw_nlf_tb;
     expected_total = case_edge_count;
     edges_received = 0;
     edge_mismatches = 0;
+    last_edge_cycle = -1;
+    load_ready_rise_cycle = -1;
   endfunction
 
   // Run procedures, one process for the same reason as the register host
@@ -815,6 +831,7 @@ module exshaw_nlf_tb;
   localparam int DO_START          = 6;
   localparam int DO_WAIT_DONE      = 7;
   localparam int DO_CHECK_RUN      = 8;
+  localparam int DO_RUN_HELD_END   = 9;
 
   int procedure_command = 0;
   string procedure_text = "";
@@ -835,6 +852,7 @@ module exshaw_nlf_tb;
           DO_START:          do_start(procedure_flag);
           DO_WAIT_DONE:      do_wait_done();
           DO_CHECK_RUN:      do_check_run();
+          DO_RUN_HELD_END:   do_run_held_end();
           default:           fail("bench: unknown procedure");
         endcase
         procedure_done = procedure_serial;
@@ -888,6 +906,10 @@ module exshaw_nlf_tb;
 
   task automatic check_run();
     call_procedure(DO_CHECK_RUN, "", 1'b0);
+  endtask
+
+  task automatic run_held_end();
+    call_procedure(DO_RUN_HELD_END, "", 1'b0);
   endtask
 
   task automatic run_case();
@@ -1012,6 +1034,9 @@ module exshaw_nlf_tb;
     forever begin
       reg_read(REG_STATUS, status);
       if (!status[0]) begin
+        if (run_armed && !run_aborted && host_edges_at_ack < expected_total) begin
+          fail($sformatf("BUSY fell with %0d of %0d edges transferred", host_edges_at_ack, expected_total));
+        end
         break;
       end
 
@@ -1067,6 +1092,89 @@ module exshaw_nlf_tb;
     load_ready_rule = RULE_HIGH;
     note($sformatf("run %s: %0d edges, %0d mismatches, ISSUED %0d, ACTIVE %0d, %0d cycles", case_name,
                    edges_received, edge_mismatches, run_issued, run_active, run_done_cycle - run_start_cycle));
+  endtask
+
+  // The last few edges wait at the output while the walker issues its last
+  // group, and then the very last edge waits again on its own. The run must
+  // stay active until that edge has been transferred.
+  task automatic do_run_held_end();
+    bit [31:0] value;
+    bit [31:0] issued_seen;
+    bit [31:0] active_held;
+    int remaining;
+    int progress_cycle;
+    int waited;
+    int held_cycle;
+    remaining = host_range(1, 8);
+    if (remaining > case_edge_count) begin
+      remaining = case_edge_count;
+    end
+    hold_from_edge = case_edge_count - remaining;
+    do_start(1'b1);
+
+    // walker done, last edges held
+    issued_seen = '0;
+    progress_cycle = cycle;
+    forever begin
+      reg_read(REG_ISSUED, value);
+      if (value == expected_issued()) begin
+        break;
+      end
+      if (value != issued_seen) begin
+        progress_cycle = cycle;
+      end
+      issued_seen = value;
+      if (cycle - progress_cycle > STUCK_CYCLES) begin
+        fail($sformatf("%s: ISSUED stays at %0d of %0d before the held edges", case_name, value,
+                       expected_issued()));
+        finish_test();
+      end
+    end
+    waited = 0;
+    while (edges_received < hold_from_edge) begin
+      @(posedge clk);
+      waited++;
+      if (waited > STUCK_CYCLES) begin
+        fail($sformatf("%s: %0d of %0d edges before the hold", case_name, edges_received, hold_from_edge));
+        finish_test();
+      end
+    end
+    held_cycle = cycle;
+    repeat (100) @(posedge clk);
+    expect_reg(REG_STATUS, STATUS_BUSY, {case_name, " STATUS with the last edges held"});
+    expect_reg(REG_ISSUED, expected_issued(), {case_name, " ISSUED with the last edges held"});
+    reg_read(REG_ACTIVE, active_held);
+    expect_reg(REG_EDGES, 32'(hold_from_edge), {case_name, " EDGES with the last edges held"});
+    if (remaining > 0 && !edge_o_valid) begin
+      fail($sformatf("%s: no edge waits at the output with %0d held", case_name, remaining));
+    end
+
+    // all but the last edge
+    if (remaining > 1) begin
+      hold_from_edge = case_edge_count - 1;
+      while (edges_received < hold_from_edge) begin
+        @(posedge clk);
+      end
+      repeat (40) @(posedge clk);
+      expect_reg(REG_STATUS, STATUS_BUSY, {case_name, " STATUS with one edge held"});
+      expect_reg(REG_ACTIVE, active_held, {case_name, " ACTIVE after the last group"});
+      if (!edge_o_valid) begin
+        fail($sformatf("%s: the last edge is not at the output", case_name));
+      end
+    end
+    hold_from_edge = -1;
+    do_wait_done();
+    do_check_run();
+    if (run_active != longint'(active_held)) begin
+      fail($sformatf("%s: ACTIVE %0d after the run, %0d once the walker was done", case_name, run_active,
+                     active_held));
+    end
+    if (remaining > 0 && (load_ready_rise_cycle < 0 || load_ready_rise_cycle < last_edge_cycle)) begin
+      fail($sformatf("%s: load_o_ready rose in cycle %0d, the last edge left in cycle %0d", case_name,
+                     load_ready_rise_cycle, last_edge_cycle));
+    end
+    note($sformatf("%s: last %0d of the edges held, the last left %0d cycles after the hold and load_o_ready rose %0d cycles later",
+                   case_name, remaining, last_edge_cycle - held_cycle, load_ready_rise_cycle - last_edge_cycle));
   endtask
 
   // Sustained workload
@@ -1168,6 +1276,7 @@ module exshaw_nlf_tb;
     int latency;
     int begun_trials;
     int window_trials;
+    int edges_at_reset;
     real release_time;
     real assert_time;
     watchdog_ns = 60000.0;
@@ -1347,6 +1456,29 @@ module exshaw_nlf_tb;
     load_ready_rule = RULE_HIGH;
     repeat (20) @(posedge clk);
     expect_reg(REG_STATUS, STATUS_RESET_START, "start raised during a core reset");
+
+    // a core reset in a stream of transfers, EDGES read first after it
+    write_params();
+    start_run(1'b1);
+    while (edges_received < expected_total / 2) begin
+      @(posedge clk);
+    end
+    ready_mode = READY_HOST;
+    ready_level = 1'b0;
+    repeat (60) @(posedge clk);
+    ready_level = 1'b1;
+    core_reset_assert();
+    edges_at_reset = edges_received;
+    repeat (6) @(posedge clk);
+    core_reset_release();
+    if (edges_received - edges_at_reset < 2) begin
+      fail("bench: the core reset met no stream of transfers");
+    end
+    expect_reg(REG_EDGES, 32'h0, "EDGES first read after a core reset that met transfers");
+    expect_reg(REG_STATUS, 32'h0, "STATUS after a core reset that met transfers");
+    load_ready_rule = RULE_HIGH;
+    ready_mode = READY_RANDOM;
+    note($sformatf("core reset met the stream: %0d edges left after rst_n fell", edges_received - edges_at_reset));
 
     // a clean run afterwards
     write_params();
@@ -1678,10 +1810,22 @@ module exshaw_nlf_tb;
 
   // Walker and basis edge cases
   task automatic test_edges();
-    watchdog_ns = 80000.0;
+    string ready;
+    watchdog_ns = 300000.0;
     ready_mode = READY_BURSTS;
+    if ($value$plusargs("ready=%s", ready)) begin
+      if (ready == "random") begin
+        ready_mode = READY_RANDOM;
+      end else if (ready != "bursts") begin
+        fail($sformatf("unknown ready mode %s", ready));
+        return;
+      end
+    end
     for (int number = 0; edge_case_name(number) != ""; number++) begin
-      load_and_run(edge_case_name(number));
+      load_case(edge_case_name(number));
+      load_memories();
+      write_params();
+      run_held_end();
     end
   endtask
 

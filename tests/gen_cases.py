@@ -57,10 +57,14 @@ def cell_range(box, cells, index):
     return low, high
 
 
+def cell_coordinate(params, cell):
+    return (cell % params.nx, (cell // params.nx) % params.ny,
+            cell // (params.nx * params.ny))
+
+
 def random_in_cell(generator, params, cell):
     size = (params.nx, params.ny, params.nz)
-    coordinate = (cell % params.nx, (cell // params.nx) % params.ny,
-                  cell // (params.nx * params.ny))
+    coordinate = cell_coordinate(params, cell)
     return tuple(generator.randint(*cell_range(params.box[axis], size[axis],
                                                coordinate[axis]))
                  for axis in range(3))
@@ -400,6 +404,152 @@ def edge_full():
     return params, positions, cells, bessel_table(3994 / UNIT, params.seg_shift)
 
 
+def edge_sparse():
+    """Sparse 8 x 8 x 8 grid whose one- and two-atom home cells reach their
+    first occupied neighbor at every offset, behind empty ones."""
+    generator = random.Random(6203)
+    side = 4 * UNIT
+    box = (8 * side,) * 3
+    params = make_params((8, 8, 8), box, side * side)
+    size = params.cells()
+    margin = 600
+
+    # Home cells and the neighbors they need, empty or holding one partner
+    role = {}
+    required_empty = set()
+    tests = []
+    order = list(range(size))
+    generator.shuffle(order)
+    for home in order:
+        if len(tests) == 2 * len(model.OFFSETS):
+            break
+        offset_number = min(range(len(model.OFFSETS)),
+                            key=lambda k: (sum(1 for test in tests if test[1] == k),
+                                           generator.random()))
+        empties = {model.neighbor(params, home, model.OFFSETS[k])[0]
+                   for k in range(offset_number)}
+        partner, shift = model.neighbor(params, home, model.OFFSETS[offset_number])
+        if home in role or home in required_empty or partner in role \
+                or partner in required_empty or empties & set(role):
+            continue
+        role[home] = "home"
+        role[partner] = "partner"
+        required_empty |= empties
+        tests.append((home, offset_number, partner, shift))
+
+    # Home atoms by the face, edge or corner shared with the partner cell,
+    # and the partner just across it
+    def near(offset, low, middle, inside):
+        if offset > 0:
+            return low + side - 1 - generator.randrange(margin) if inside \
+                else low + side + generator.randrange(margin)
+        if offset < 0:
+            return low + generator.randrange(margin) if inside \
+                else low - 1 - generator.randrange(margin)
+        return middle + generator.randint(-margin, margin)
+
+    placed = {}
+    for home, offset_number, partner, shift in tests:
+        offset = model.OFFSETS[offset_number]
+        low = [cell_range(box[axis], 8, coordinate)[0]
+               for axis, coordinate in enumerate(cell_coordinate(params, home))]
+        middle = [value + generator.randint(margin, side - 1 - margin) for value in low]
+        members = 1 if generator.random() < 0.7 else 2
+        placed[home] = [tuple(near(offset[axis], low[axis], middle[axis], True)
+                              for axis in range(3))
+                        for _ in range(members)]
+        across = tuple((near(offset[axis], low[axis], middle[axis], False) - shift[axis])
+                       % box[axis] for axis in range(3))
+        assert cell_of(params, across) == partner
+        placed[partner] = [across]
+
+    # Free cells mostly hold 0 to 2 atoms, and a few more to spread the starts
+    # over the whole atom range
+    for cell in range(size):
+        if cell in role or cell in required_empty:
+            continue
+        count = generator.choices(range(8), weights=(14, 18, 20, 12, 10, 10, 8, 8))[0]
+        placed[cell] = [random_in_cell(generator, params, cell) for _ in range(count)]
+
+    # Two more atoms in an earlier free cell set bit 1 of the start of the
+    # first partner at each offset, and of some others
+    free = [cell for cell in range(size)
+            if cell not in role and cell not in required_empty]
+    seen_offsets = set()
+    wanted = set()
+    for home, offset_number, partner, _ in tests:
+        if offset_number not in seen_offsets or generator.random() < 0.5:
+            wanted.add(partner)
+        seen_offsets.add(offset_number)
+    start = 0
+    for cell in range(size):
+        if cell in wanted and not start & 2:
+            earlier = [other for other in free if other < cell and len(placed[other]) <= 61]
+            if earlier:
+                placed[earlier[-1]] += [random_in_cell(generator, params, earlier[-1])
+                                        for _ in range(2)]
+                start += 2
+        start += len(placed.get(cell, []))
+    assert start <= model.MAX_ATOMS, f"{start} atoms"
+
+    positions = [position for cell in range(size) for position in placed.get(cell, [])]
+    numbers = generator.sample(range(1024), len(positions))
+    atoms = [(position, number, 0) for position, number in zip(positions, numbers)]
+    params.atoms = len(atoms)
+    records, cells = sort_into_cells(params, atoms, lambda: generator.randrange(1024))
+
+    # Every offset must lead a home cell to a partner whose start has bit 1
+    # set, and the partner must survive
+    reached = set()
+    for home, offset_number, partner, shift in tests:
+        home_start, _ = model.cell_entry(cells, home)
+        partner_start, partner_count = model.cell_entry(cells, partner)
+        assert partner_count == 1
+        home_position, _ = model.unpack_atom(records[home_start])
+        partner_position, _ = model.unpack_atom(records[partner_start])
+        assert model.pair_test(home_position, partner_position, shift, params.cutoff_sq)
+        if partner_start & 2:
+            reached.add(offset_number)
+    assert reached == set(range(len(model.OFFSETS))), sorted(reached)
+    return params, records, cells, bessel_table(side / UNIT, params.seg_shift)
+
+
+def edge_dense():
+    """Tight clusters in the cells with even coordinates of a 6 x 6 x 6
+    grid, over 512 atoms in all, so that the FIFO fills while the upper rows
+    of the banks are read. No two clusters are neighbors, which keeps the
+    walk short."""
+    generator = random.Random(8117)
+    side = round(5.5 * UNIT)
+    params = make_params((6, 6, 6), (6 * side,) * 3, cutoff_units(5.0))
+    radius = round(1.6 * UNIT)
+
+    placed = []
+    for cell in range(params.cells()):
+        coordinate = cell_coordinate(params, cell)
+        if any(value % 2 for value in coordinate):
+            if generator.random() < 0.1:
+                placed.append(random_in_cell(generator, params, cell))
+            continue
+        ranges = [cell_range(params.box[axis], 6, coordinate[axis]) for axis in range(3)]
+        middle = [generator.randint(low + radius, high - radius) for low, high in ranges]
+        members = 0
+        wanted = generator.randint(20, 26)
+        while members < wanted:
+            offset = [generator.randint(-radius, radius) for _ in range(3)]
+            if sum(value * value for value in offset) > radius * radius:
+                continue
+            placed.append(tuple(middle[axis] + offset[axis] for axis in range(3)))
+            members += 1
+
+    numbers = generator.sample(range(1024), len(placed))
+    atoms = [(position, number, 0) for position, number in zip(placed, numbers)]
+    params.atoms = len(atoms)
+    assert params.atoms > 576
+    positions, cells = sort_into_cells(params, atoms)
+    return params, positions, cells, bessel_table(5.0, params.seg_shift)
+
+
 # Rounding and saturation
 
 TIE_CATEGORIES = {"even positive", "odd positive", "even negative", "odd negative"}
@@ -632,6 +782,8 @@ def main():
         ("edge_cells", edge_cells()),
         ("edge_long_cutoff", edge_long_cutoff()),
         ("edge_full", edge_full()),
+        ("edge_sparse", edge_sparse()),
+        ("edge_dense", edge_dense()),
     ]
     rounding = edge_rounding()
     cases.append(("edge_rounding", rounding[:4]))

@@ -15,7 +15,7 @@ import nlf_model as model  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 LEGAL_CASES = ("workload", "close_pairs", "edge_cells", "edge_long_cutoff",
-               "edge_full", "edge_rounding")
+               "edge_full", "edge_rounding", "edge_sparse", "edge_dense")
 REFUSED_CASES = ("refused_grid_small", "refused_grid_large", "refused_atoms",
                  "refused_cutoff", "refused_shift_low", "refused_shift_high",
                  "refused_shift_range", "refused_all")
