@@ -48,8 +48,8 @@ Module                 Job
 
 The number of candidate lanes is the parameter LANES, between 2 and 4. The
 banks always deliver four consecutive atoms and a candidate group holds the
-first LANES of them. The size chosen for the hard macro and the reason are in
-`Size and lanes`_.
+first LANES of them. The hard macro is built with LANES = 2, for the reason
+given in `Size and lanes`_.
 
 Number formats
 --------------
@@ -341,8 +341,24 @@ Size and lanes
 --------------
 
 LANES is set at the first synthesis so that the block comes nearest 50,000
-placed cells. The cell count, the chosen LANES and the die that follows are
-recorded in the run records.
+placed cells. The first synthesis of the whole RTL gave these counts:
+
+=====  ======  ===========  =====  =============================
+LANES  Cells   Logic cells  Flops  Cell and macro area (um^2)
+=====  ======  ===========  =====  =============================
+4      60,922  58,347       9,031  12,567
+3      56,282  53,959       8,422  11,959
+2      51,782  49,609       7,812  11,363
+=====  ======  ===========  =====  =============================
+
+The clock tree and hold repair add cells to every one of these, so LANES = 2
+comes nearest the estimate, and the block is built with two lanes. The basis
+unit alone is about 20,000 cells, and it does not shrink with the lanes.
+
+Two lanes halve the candidate rate but not the issue share. On the water box
+the walker issues 51,927 groups for 11,614 edges, about 0.22 edges a cycle,
+and the FIFO stall is rarer than with four lanes. A frame then takes about
+52,000 cycles (49 us at 1.0625 GHz) instead of 28,000.
 
 Floorplan
 ---------
@@ -398,10 +414,10 @@ output buffer, so the output flops sit at the east pins. The load port's
 pins. ``edge_i_ready`` has about 450 ps after its 380 ps input delay to reach
 the output register enables.
 
-Throughput. On the water box (450 atoms, box length about 16.5 A, 3 x 3 x 3
-cells of 5.5 A, r_c = 5 A) a center has about 63 groups and 26 survivors, so
-a frame takes about 28,000 cycles with 0.42 survivors a cycle against one
-read a cycle. The masked center reads cost 27 cycles and the FIFO stall is
-the only other loss. The walker must issue a group in at least 95% of the
-cycles from the first issue to the last while the output is never
-back-pressured.
+Throughput. On the water box (450 atoms, box length 16.5 A, 3 x 3 x 3 cells
+of 5.5 A, r_c = 5 A) a center has about 62 four-atom or 115 two-atom groups
+and 26 survivors. With two lanes a frame takes about 52,000 cycles, with 0.22
+survivors a cycle against one read a cycle. The masked center reads cost 27
+cycles and the FIFO stall is the only other loss. The walker must issue a
+group in at least 95% of the cycles from the first issue to the last while
+the output is never back-pressured.

@@ -1,6 +1,6 @@
 // Exshaw-NLF neighbor-list and edge-basis front end
 module exshaw_nlf #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -5,7 +5,7 @@ module exshaw_nlf_tb;
 
   // ISSUED is checked against the params.hex line of this lane count, which
   // must follow the default LANES of exshaw_nlf.
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   localparam int MAX_ATOMS = 1024;
   localparam int MAX_EDGES = 65536;

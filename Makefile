@@ -1,0 +1,128 @@
+# Exshaw-NLF implementation flow
+
+DESIGN    := exshaw_nlf
+BUILD_DIR ?= build
+OUT       := $(BUILD_DIR)/$(DESIGN)
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+RTL_FILES ?= $(shell jq -r '.files[]' design.json)
+
+export FLOW_HOME BUILD_DIR THREADS RTL_FILES
+export STAGE_DIR := $(OUT)
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+SDC      := constraints/$(DESIGN).sdc
+EARLY_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN).early
+
+.PHONY: synth floorplan place cts route finish views signoff early clean FORCE check_floorplan_fails
+.DELETE_ON_ERROR:
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+place: $(OUT)/3_place.odb
+
+cts route finish views signoff:
+	@echo "make $@: this stage is not in the flow yet" >&2
+	@exit 1
+
+# Inputs of each stage, hashed by content. The checkout's dates change
+# every time it is laid out again while the build survives, so a stage
+# reruns only when a hash file is rewritten.
+SYNTH_INPUTS     := $(wildcard design.json) $(RTL_FILES) flow/setup.tcl flow/synth.tcl
+FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
+                    flow/keepout.tcl flow/pins.tcl $(wildcard flow/pins/*.txt) flow/pdn.tcl $(SDC)
+PLACE_INPUTS     := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC)
+
+define hash_inputs
+	@mkdir -p $(dir $@)
+	@{ echo $(2); $(3) 2>&1 | head -1; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+$(OUT)/1_synth.hash: FORCE
+	$(call hash_inputs,$(SYNTH_INPUTS),THREADS=$(THREADS),yosys -V)
+
+$(OUT)/2_floorplan.hash: FORCE
+	$(call hash_inputs,$(FLOORPLAN_INPUTS),THREADS=$(THREADS),openroad -version)
+
+$(OUT)/3_place.hash: FORCE
+	$(call hash_inputs,$(PLACE_INPUTS),THREADS=$(THREADS),openroad -version)
+
+# Unpacked Liberty. Stages take it as order-only, so a new date on the
+# platform's files reruns nothing.
+LIB_GZ := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[STF][STF]_nldm_*.lib.gz)
+LIBS   := $(patsubst $(PLATFORM)/lib/NLDM/%.gz,$(BUILD_DIR)/lib/%,$(LIB_GZ))
+
+$(BUILD_DIR)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(dir $@)
+	zcat $< > $@
+
+# Stages
+$(OUT)/1_synth.v: $(OUT)/1_synth.hash | $(LIBS)
+	@mkdir -p $(OUT)/logs
+	yosys -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
+
+$(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.hash $(OUT)/1_synth.v | $(LIBS)
+	@mkdir -p $(OUT)/logs
+	$(OPENROAD) -log $(OUT)/logs/2_floorplan.log flow/floorplan.tcl
+
+$(OUT)/3_place.odb: $(OUT)/3_place.hash $(OUT)/2_floorplan.odb | $(LIBS)
+	@mkdir -p $(OUT)/logs
+	$(OPENROAD) -log $(OUT)/logs/3_place.log flow/place.tcl
+
+# Constraints and taps on the placed database
+early: $(OUT)/3_place.odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(OUT)/3_place.odb --out $(EARLY_OUT)
+
+# Own checks: what signoff does not measure
+CHECK_ODB  ?= $(OUT)/3_place.odb
+CHECK_SPEF ?=
+CHECKS_OUT := $(BUILD_DIR)/checks
+
+.PHONY: checks check_floorplan scan_shift fourstate vt_share loop_report model_test ci
+checks: check_floorplan scan_shift fourstate vt_share loop_report
+
+check_floorplan: | $(LIBS)
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+scan_shift: | $(LIBS)
+	CHECK_ODB=$(CHECK_ODB) CHECK_OUT=$(CHECKS_OUT)/scan_shift $(OPENROAD) scripts/scan_shift.tcl
+
+fourstate:
+	CHECK_OUT=$(CHECKS_OUT)/fourstate tclsh scripts/fourstate.tcl
+
+vt_share:
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/vt_share.tcl
+
+loop_report: | $(LIBS)
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) scripts/loop_report.tcl
+
+model_test:
+	python3 tests/test_model.py
+
+# The floorplan check must fail on a pin order that differs from the
+# committed one
+check_floorplan_fails: | $(LIBS)
+	@mkdir -p $(CHECKS_OUT)/bad_pins
+	cp flow/pins/*.txt $(CHECKS_OUT)/bad_pins/
+	tac flow/pins/east.txt > $(CHECKS_OUT)/bad_pins/east.txt
+	if CHECK_ODB=$(CHECK_ODB) CHECK_PINS=$(CHECKS_OUT)/bad_pins $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_OUT)/bad_pins.log; then \
+	  echo "FAIL check_floorplan passed a reversed east pin order"; exit 1; \
+	else \
+	  grep "FAIL pins/east" $(CHECKS_OUT)/bad_pins.log; \
+	fi
+
+# Continuous integration: sign-off of the sources, the flow through
+# placement, early sign-off on the placed database and the own checks
+CI_OUT := $(BUILD_DIR)/signoff/ci
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)
+	$(MAKE) model_test
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check_floorplan check_floorplan_fails vt_share loop_report fourstate scan_shift
+	@echo "ci: 10 passed, 0 failed"
+
+clean:
+	rm -rf $(OUT)
