@@ -15,14 +15,19 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 SDC      := constraints/$(DESIGN).sdc
 EARLY_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN).early
 
-.PHONY: synth floorplan place cts route finish views signoff early clean FORCE check_floorplan_fails
+.PHONY: synth floorplan place cts route finish gds views signoff early clean FORCE check_floorplan_fails
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 place: $(OUT)/3_place.odb
 
-cts route finish views signoff:
+cts: $(OUT)/4_cts.odb
+route: $(OUT)/5_route.odb
+finish: $(OUT)/6_final.odb
+gds: $(OUT)/6_final.gds
+
+views signoff:
 	@echo "make $@: this stage is not in the flow yet" >&2
 	@exit 1
 
@@ -33,6 +38,10 @@ SYNTH_INPUTS     := $(wildcard design.json) $(RTL_FILES) flow/setup.tcl flow/syn
 FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
                     flow/keepout.tcl flow/pins.tcl $(wildcard flow/pins/*.txt) flow/pdn.tcl $(SDC)
 PLACE_INPUTS     := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC)
+CTS_INPUTS       := flow/setup.tcl flow/reports.tcl flow/cts.tcl $(SDC)
+ROUTE_INPUTS     := flow/setup.tcl flow/reports.tcl flow/route.tcl $(SDC)
+FINISH_INPUTS    := flow/setup.tcl flow/reports.tcl flow/finish.tcl $(SDC)
+GDS_INPUTS       := flow/gds.py
 
 define hash_inputs
 	@mkdir -p $(dir $@)
@@ -48,6 +57,18 @@ $(OUT)/2_floorplan.hash: FORCE
 
 $(OUT)/3_place.hash: FORCE
 	$(call hash_inputs,$(PLACE_INPUTS),THREADS=$(THREADS),openroad -version)
+
+$(OUT)/4_cts.hash: FORCE
+	$(call hash_inputs,$(CTS_INPUTS),THREADS=$(THREADS),openroad -version)
+
+$(OUT)/5_route.hash: FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS),THREADS=$(THREADS),openroad -version)
+
+$(OUT)/6_final.hash: FORCE
+	$(call hash_inputs,$(FINISH_INPUTS),THREADS=$(THREADS),openroad -version)
+
+$(OUT)/6_final_gds.hash: FORCE
+	$(call hash_inputs,$(GDS_INPUTS),,klayout -v)
 
 # Unpacked Liberty. Stages take it as order-only, so a new date on the
 # platform's files reruns nothing.
@@ -70,6 +91,23 @@ $(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.hash $(OUT)/1_synth.v | $(LIBS)
 $(OUT)/3_place.odb: $(OUT)/3_place.hash $(OUT)/2_floorplan.odb | $(LIBS)
 	@mkdir -p $(OUT)/logs
 	$(OPENROAD) -log $(OUT)/logs/3_place.log flow/place.tcl
+
+$(OUT)/4_cts.odb: $(OUT)/4_cts.hash $(OUT)/3_place.odb | $(LIBS)
+	$(OPENROAD) -log $(OUT)/logs/4_cts.log flow/cts.tcl
+
+$(OUT)/5_route.odb: $(OUT)/5_route.hash $(OUT)/4_cts.odb | $(LIBS)
+	$(OPENROAD) -log $(OUT)/logs/5_route.log flow/route.tcl
+
+$(OUT)/6_final.odb: $(OUT)/6_final.hash $(OUT)/5_route.odb | $(LIBS)
+	$(OPENROAD) -log $(OUT)/logs/6_final.log flow/finish.tcl
+
+# The cell layouts of every flavor; the SRAMs have none and stay black boxes
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+            $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+$(OUT)/6_final.gds: $(OUT)/6_final_gds.hash $(OUT)/6_final.odb
+	klayout -zz -rd def_file=$(OUT)/6_final.def -rd gds_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(wildcard $(PLATFORM)/gds/*.gds)" -rd top=$(DESIGN) \
+	  -r flow/gds.py > $(OUT)/logs/6_gds.log 2>&1
 
 # Constraints and taps on the placed database
 early: $(OUT)/3_place.odb

@@ -8,12 +8,16 @@ set keepout_side [expr {$die_height / 5.0}]
 set keepout_x [expr {0.55 * $die_width}]
 set keepout_y [expr {0.40 * $die_height}]
 
+# The rows are cut far enough out that the rails on the rows' boundaries,
+# 0.036 um wide, stay clear of the square with a spacing to spare. A square
+# edge on a row boundary would otherwise leave an unconnected sliver of rail.
 set row_height 0.270
 set site_width 0.054
+set rail_clearance 0.036
 set keepout_x0 [expr {$core_x0 + floor(($keepout_x - $keepout_side / 2 - $core_x0) / $site_width) * $site_width}]
 set keepout_x1 [expr {$core_x0 + ceil(($keepout_x + $keepout_side / 2 - $core_x0) / $site_width) * $site_width}]
-set keepout_y0 [expr {$core_y0 + floor(($keepout_y - $keepout_side / 2 - $core_y0) / $row_height) * $row_height}]
-set keepout_y1 [expr {$core_y0 + ceil(($keepout_y + $keepout_side / 2 - $core_y0) / $row_height) * $row_height}]
+set keepout_y0 [expr {$core_y0 + floor(($keepout_y - $keepout_side / 2 - $rail_clearance - $core_y0) / $row_height) * $row_height}]
+set keepout_y1 [expr {$core_y0 + ceil(($keepout_y + $keepout_side / 2 + $rail_clearance - $core_y0) / $row_height) * $row_height}]
 puts [format "Keep-out: %.3f %.3f %.3f %.3f" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
 
 set keepout [list \
@@ -21,11 +25,12 @@ set keepout [list \
   [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}]]
 odb::dbBlockage_create $block {*}$keepout
 
-# The routing blockage is the square itself. Widened to the rows, it would
-# cut the rails of the rows along its north and south sides.
+# The routing blockage covers the square and reaches north and south to
+# within the clearance of the boundary rails. Widened to the rows, it would
+# cut them.
 set square [list \
-  [expr {round(($keepout_x - $keepout_side / 2) * $dbu)}] [expr {round(($keepout_y - $keepout_side / 2) * $dbu)}] \
-  [expr {round(($keepout_x + $keepout_side / 2) * $dbu)}] [expr {round(($keepout_y + $keepout_side / 2) * $dbu)}]]
+  [expr {round(($keepout_x - $keepout_side / 2) * $dbu)}] [expr {round(($keepout_y0 + $rail_clearance) * $dbu)}] \
+  [expr {round(($keepout_x + $keepout_side / 2) * $dbu)}] [expr {round(($keepout_y1 - $rail_clearance) * $dbu)}]]
 foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$square
 }

@@ -6,7 +6,7 @@
 
 set odb_file $::env(CHECK_ODB)
 set pin_folder [expr {[info exists ::env(CHECK_PINS)] ? $::env(CHECK_PINS) : "flow/pins"}]
-set setup_file [expr {[info exists ::env(CHECK_SETUP)] ? $::env(CHECK_SETUP) : "flow/setup.tcl"}]
+set flow_folder [expr {[info exists ::env(CHECK_FLOW)] ? $::env(CHECK_FLOW) : "flow"}]
 
 set passed 0
 set failed 0
@@ -124,17 +124,26 @@ foreach net [$block getNets] {
 result [expr {$wires_inside == 0}] keepout/wires "$wires_inside wire shapes below M5 inside it"
 result [expr {$signal_above == 0}] layers/signal_wires "$signal_above signal wire shapes above M7"
 
-# Routing layers in the flow's settings
-set signal_layers ""
-if {[file exists $setup_file]} {
-  set text [read [open $setup_file]]
-  regexp {set signal_layers \{(M\d) (M\d)\}} $text -> bottom_layer top_layer
+# Routing layers in the flow's settings: every set_routing_layers of the
+# flow's scripts keeps signals and clocks at M7 or below
+set settings {}
+foreach script [lsort [glob -nocomplain $flow_folder/*.tcl]] {
+  foreach line [split [read [open $script]] "\n"] {
+    if {[regexp {^\s*set_routing_layers\s+(.*)$} $line -> arguments]} {
+      lappend settings [list [file tail $script] $arguments]
+    }
+  }
 }
-if {[info exists top_layer]} {
-  result [expr {$top_layer in {M2 M3 M4 M5 M6 M7}}] layers/setting "signals on $bottom_layer to $top_layer"
-} else {
-  result 0 layers/setting "no 'set signal_layers {Mx My}' in $setup_file"
+set too_high {}
+foreach setting $settings {
+  lassign $setting script arguments
+  foreach {option range} $arguments {
+    if {![regexp {^M(\d)-M(\d)$} $range -> bottom top] || $top > 7} {
+      lappend too_high "$script: $option $range"
+    }
+  }
 }
+result [expr {[llength $settings] > 0 && [llength $too_high] == 0}] layers/setting "[llength $settings] set_routing_layers in the flow; above M7 or unread: $too_high"
 
 # Utilization, overall and by region
 proc free_area {x0 y0 x1 y1} {
