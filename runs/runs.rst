@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with OCV and the
+specification's uncertainty, in the func mode, on the stage's own parasitics
+(placement estimates with ideal clocks before the clock tree). Hold is at FF.
+Area is the standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um^2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - 621babe
+     - 4
+     - placement
+     - +67.7
+     - 0
+     - -16.5 (before the tree)
+     - 0 (trial route)
+     - not run
+     - 60,460
+     - 8,604
+   * - `r02 <r02_keepout_rails.rst>`_
+     - cbab173
+     - 2
+     - placement, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r03 <r03_placement.rst>`_
+     - 8b7b7cb
+     - 2
+     - placement
+     - +74.5
+     - 0
+     - -14.3 (before the tree)
+     - not run
+     - not run
+     - 51,404
+     - 7,315
