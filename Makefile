@@ -155,7 +155,7 @@ check_floorplan_fails: | $(LIBS)
 # placement, early sign-off on the placed database and the own checks
 CI_OUT := $(BUILD_DIR)/signoff/ci
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)
 	$(MAKE) model_test
 	$(MAKE) place
 	$(MAKE) early
