@@ -58,3 +58,8 @@ reason = "read data held by the core while its acknowledge is up; reg_o_rdata lo
 scheme = "qualified"
 from = ["access_addr[*]_reg", "access_wdata[*]_reg", "access_write_reg"]
 reason = "address, direction and write data held on reg_clk while the request is up; the core uses them only in the cycle that the synchronized request performs the access"
+
+[power]
+workload = "test=workload"
+from_ns = "run_start_ns"
+to_ns = "run_end_ns"
