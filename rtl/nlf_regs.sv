@@ -58,6 +58,7 @@ module nlf_regs (
   localparam logic [31:0] BLOCK_ID = 32'h4E4C_4601;
 
   logic        parameter_write;
+  logic        load_target_write;
   logic        grid_write;
   logic        atoms_write;
   logic        box_x_write;
@@ -112,6 +113,7 @@ module nlf_regs (
   assign grid_write = parameter_write & (access_addr == ADDRESS_GRID);
   assign atoms_write = parameter_write & (access_addr == ADDRESS_ATOMS);
   assign box_x_write = parameter_write & (access_addr == ADDRESS_BOX_X);
+  assign load_target_write = parameter_write & (access_addr == ADDRESS_LOAD_TARGET);
   assign box_y_write = parameter_write & (access_addr == ADDRESS_BOX_Y);
   assign box_z_write = parameter_write & (access_addr == ADDRESS_BOX_Z);
   assign cutoff_write = parameter_write & (access_addr == ADDRESS_CUTOFF_SQ);
@@ -234,13 +236,17 @@ module nlf_regs (
     if (reset) begin
       load_config_write <= 1'b0;
     end else begin
-      load_config_write <= parameter_write & (access_addr == ADDRESS_LOAD_TARGET);
+      load_config_write <= load_target_write;
     end
   end
 
+  // Sampled only in the cycle of the write, so the held write data crosses
+  // under the synchronized request
   always_ff @(posedge clk) begin
-    load_config_target <= access_wdata[1:0];
-    load_config_address <= access_wdata[25:16];
+    if (load_target_write) begin
+      load_config_target <= access_wdata[1:0];
+      load_config_address <= access_wdata[25:16];
+    end
   end
 
   // Refusal causes, two stages behind the parameters. Two register accesses
