@@ -121,8 +121,7 @@ proc report_area_summary {file} {
   set channel [open $file a]
   puts $channel [format "cells %d (hold buffers %d), cell area %.1f um2, macro area %.1f um2, utilization %.1f%%" \
     $cells $buffers $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-  puts $channel [format "violations: max slew %d, max capacitance %d, max fanout %d" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-  puts $channel ""
+  puts $channel "Slew, capacitance and fanout violators (none listed when clean):"
   close $channel
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }

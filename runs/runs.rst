@@ -53,3 +53,14 @@ Area is the standard-cell area without taps and fill.
      - not run
      - 51,404
      - 7,315
+   * - `r04 <r04_clock_tree_and_global_route.rst>`_
+     - 8b7b7cb
+     - 2
+     - global route
+     - +9.1
+     - 0
+     - +4.8
+     - 0
+     - not run
+     - 62,978
+     - 8,209

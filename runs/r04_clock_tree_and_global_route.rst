@@ -1,0 +1,74 @@
+r04: clock tree and global route at two lanes
+=============================================
+
+Commit 8b7b7cb (layout from the RTL of cbab173), ``make cts route`` at 8
+threads. The clock tree is built from the clk pin on the north edge with
+clock wires estimated on M5, and the SRAM clock pins are taken off the root
+net during the build and joined to the register tree after it. The
+constraints are read again with the tree built, then setup is repaired at SS
+and hold at FF.
+
+After the clock tree and repair (func mode, propagated clocks, placement
+estimates):
+
+.. code-block:: text
+
+   corner    setup_wns    setup_tns     hold_wns     hold_tns
+   slow           29.6          0.0         20.2          0.0
+   fast          275.0          0.0          5.9          0.0
+
+   clock    corner    sinks     min_ps    mean_ps     max_ps  skew_ps port_offset_ps
+   clk      slow       7732      316.2      338.9      373.1     56.9         34.1
+   reg_clk  slow         80      179.0      191.8      195.3     16.3         12.8
+   worst register clock-pin slew 48.8 ps
+   g_bank[0].u_bank.g_bank.u_ram/clk arrival 392.8 ps slew 36.7 ps
+
+   [INFO RSZ-0032] Inserted 7695 hold buffers.
+   cells 62978 (hold buffers 7695), cell area 8208.5 um2, utilization 57.5%
+
+Global route on M2 to M7 (clocks M4 to M7), with repair at global-route
+parasitics:
+
+.. code-block:: text
+
+   Global route, after repair
+   corner    setup_wns    setup_tns     hold_wns     hold_tns
+   slow            9.1          0.0         21.8          0.0
+   fast          241.5          0.0          4.8          0.0
+   Overflowed gcells at global route: 0
+   [INFO GRT-0018] Total wirelength: 398932 um
+
+The stall loop's own report (``make loop_report`` on 4_cts.odb, SS with
+OCV, placement estimates, propagated clocks) finds no exception on it:
+
+.. code-block:: text
+
+  worst slack 416.1 ps, basis_stall_reg to g_lane[0].u_lane.stall_reg/D
+  SRAM address hold      32 loads, worst slack   429.8 ps
+  SRAM pins              36 loads, worst slack   445.9 ps
+  clock-gate enables     21 loads, worst slack   413.5 ps
+  walker state           31 loads, worst slack   369.3 ps at u_walker.fetch_z[5]_reg/D
+  loop report PASS
+
+The register that synthesis named ``g_lane[0].u_lane.stall_reg`` is the
+survivor FIFO's stall register: flattening gave it the name of the lane's
+input net that it drives.
+
+Diagnosis. Setup and hold are met at both stages and global routing has no
+overflow, so detailed routing was started. The hold repair is the weak
+point: 7,695 buffers, 15% of the cells, most of them on the SRAM inputs. The
+SRAM clock pins hang at the leaves of the register tree, and their clock
+arrives 45 to 60 ps after the mean register arrival (for example 235.8 ps at
+the interpolation table against 176.9 ps at its address register, FF). On
+top of the macros' own hold requirement of about 50 ps that skew needs
+several buffers on every address and write-data bit. The next run moves the
+SRAM clock pins up the tree to about the mean register arrival, which should
+remove most of these buffers and bring the placed count back toward the
+50,000-cell estimate.
+
+Detailed routing. The first pass took 33 minutes at 8 threads and left
+12,340 violations for the optimization passes. The result of detailed
+routing is in the next record, if any; it had not finished when this record
+was written.
+
+Not run here: extraction, DRC, LVS, IR drop and the full sign-off run.

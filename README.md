@@ -22,19 +22,20 @@ north-east corner and the monitor keep-out left of center.
 
 ## Targets and results
 
-The figures come from commit ba39317 and the runs named. The block is **not
-signed off**: no full sign-off run has been made yet.
+The layout figures come from the flow at commit 8b7b7cb, whose RTL is that
+of cbab173, and the bench and mutant figures from commit 8b16902. The block
+is **not signed off**: no whole sign-off run has been made yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func mode | 941 ps at SS with OCV, 28 ps uncertainty | +74.5 ps worst slack after placement (estimates, ideal clocks) | r03 |
-| Hold | at FF, 8 ps uncertainty | not yet measured after routing | |
+| Clock, func mode | 941 ps at SS with OCV, 28 ps uncertainty | +9.1 ps at global route (propagated clocks, global-route parasitics); +74.5 ps after placement | r04, r03 |
+| Hold | at FF, 8 ps uncertainty | +4.8 ps at global route, after 7,695 hold buffers | r04 |
 | Sustained workload | issue in at least 95% of cycles | 99.9% (water box, 450 atoms, RTL bench) | bench `test=workload` |
-| Size | about 50,000 placed cells | 51,404 placed cells before the clock tree | r03 |
+| Size | about 50,000 placed cells | 51,404 after placement, 62,978 after the clock tree and hold repair | r03, r04 |
 | Outline | 1.4:1, 54% at synthesis | 180.04 x 128.52 um, 53.9% after placement | r03 |
 | Keep-out | no cells, no wires below M5 | 0 cells, M1 to M4 blocked | r03 |
 | Vt mix | SLVT at most 28% of cells | 0% | r03 |
-| Stall loop | one cycle, no exception | 325.7 ps slack at placement (four lanes) | scripts/loop_report.tcl |
+| Stall loop | one cycle, no exception | 369.3 ps worst slack after the clock tree (SS, OCV, placement estimates) | r04, scripts/loop_report.tcl |
 | IR drop | 3% per rail | not measured | |
 | DRC, LVS | kit deck clean | not run | |
 
@@ -42,11 +43,14 @@ signed off**: no full sign-off run has been made yet.
 
 Closed: the specification, reference model and test cases; the whole RTL at
 full size; the testbench (nine runs, every edge compared with the model);
-mutants (29 of 30 and 19 of 20 caught); the flow through placement with the
-floorplan, pins, power grid and scan chains; the project's own checks.
+coverage (99.6% of lines, 99.2% of branches) and mutants (29 of 30 and 19 of
+20 caught); the flow through placement with the floorplan, pins, power grid
+and scan chains; the clock tree and global route with setup and hold met;
+the project's own checks.
 
-Open: clock tree, routing, GDS and the full sign-off run; the items in
-[signoff/pending](signoff/pending).
+Open: detailed routing, GDS and the whole sign-off run; the hold buffers at
+the SRAM inputs; the rows in [signoff/pending](signoff/pending). The RTL is
+not frozen yet.
 
 ## Tools
 
