@@ -66,6 +66,15 @@ SRAM clock pins up the tree to about the mean register arrival, which should
 remove most of these buffers and bring the placed count back toward the
 50,000-cell estimate.
 
+A first try at that, feeding each SRAM's own leaf buffer from the net one
+level above the nearest register leaf, moved nothing: all six took the
+first net below the root (``clknet_0_clk_regs``), whose wire to the macro
+pins gives back the buffer that was skipped. The arrivals before repair were
+393.9 ps at bank 0 (392.8 before) and 374.8 ps at the interpolation table
+(401.8 before), and 4,828 endpoints still missed hold, so the try was
+stopped and the script left unchanged. The SRAM branch needs buffers placed
+along its own route from an upper level of the tree.
+
 Detailed routing. The first pass took 33 minutes at 8 threads and left
 12,340 violations for the optimization passes. The result of detailed
 routing is in the next record, if any; it had not finished when this record
