@@ -15,7 +15,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 SDC      := constraints/$(DESIGN).sdc
 EARLY_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN).early
 
-.PHONY: synth floorplan place cts route finish gds views signoff early clean FORCE check_floorplan_fails
+.PHONY: synth floorplan place cts route finish gds views report signoff early clean FORCE check_floorplan_fails
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -27,7 +27,7 @@ route: $(OUT)/5_route.odb
 finish: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
-views signoff:
+signoff:
 	@echo "make $@: this stage is not in the flow yet" >&2
 	@exit 1
 
@@ -108,6 +108,27 @@ $(OUT)/6_final.gds: $(OUT)/6_final_gds.hash $(OUT)/6_final.odb
 	klayout -zz -rd def_file=$(OUT)/6_final.def -rd gds_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(wildcard $(PLATFORM)/gds/*.gds)" -rd top=$(DESIGN) \
 	  -r flow/gds.py > $(OUT)/logs/6_gds.log 2>&1
+
+# Hand-off views: abstract, Liberty of each corner in a session of its own,
+# and the layout picture
+VIEWS_INPUTS := flow/setup.tcl flow/views.tcl $(SDC)
+$(OUT)/views.hash: FORCE
+	$(call hash_inputs,$(VIEWS_INPUTS),THREADS=$(THREADS),openroad -version)
+
+views: $(OUT)/6_final.gds $(OUT)/$(DESIGN).lef $(OUT)/$(DESIGN)_ss.lib $(OUT)/$(DESIGN)_ff.lib $(OUT)/6_final.png
+
+$(OUT)/6_final.png: $(OUT)/6_final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/6_final_png.log flow/image.tcl
+
+$(OUT)/$(DESIGN)_ss.lib $(OUT)/$(DESIGN).lef: $(OUT)/views.hash $(OUT)/6_final.odb | $(LIBS)
+	CORNER=SS $(OPENROAD) -log $(OUT)/logs/views_ss.log flow/views.tcl
+
+$(OUT)/$(DESIGN)_ff.lib: $(OUT)/views.hash $(OUT)/6_final.odb | $(LIBS)
+	CORNER=FF $(OPENROAD) -log $(OUT)/logs/views_ff.log flow/views.tcl
+
+# Slack and clock figures of one stage in one mode: make report STAGE=4_cts MODE=func
+report: | $(LIBS)
+	STAGE=$(STAGE) MODE=$(MODE) $(OPENROAD) -log $(OUT)/logs/$(STAGE)_$(MODE)_report.log flow/report.tcl
 
 # Constraints and taps on the placed database
 early: $(OUT)/3_place.odb

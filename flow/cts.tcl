@@ -22,14 +22,14 @@ set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm clk]
-    lappend sram_clock_pins $iterm [$iterm getNet]
+    lappend sram_clock_pins $iterm
     $iterm disconnect
   }
 }
 
 # Register tree from the clk pin on the north edge. The trunk runs south
-# over a 189 x 135 um die, so buffers are repeated every 60 um, and
-# leaf clusters of 24 sinks within 30 um keep each leaf net short.
+# across the whole die, so buffers are repeated every 60 um, and leaf
+# clusters of 24 sinks within 30 um keep each leaf net short.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
@@ -71,7 +71,7 @@ for {set index 0} {$index < [llength $clock_nets]} {incr index} {
 # the leaf buffer of the nearest flip-flop and placed at its clock pin, so
 # it is clocked like the registers around it without loading their leaf
 set sram_index 0
-foreach {iterm old_net} $sram_clock_pins {
+foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best_net NULL
   set best_distance 1e12
@@ -91,9 +91,11 @@ foreach {iterm old_net} $sram_clock_pins {
   set leaf_buffer [[$best_net getFirstOutput] getInst]
   set feed_net [[$leaf_buffer findITerm A] getNet]
   $iterm connect $feed_net
+  set location [list [expr {double($pin_x) / [$block getDbUnitsPerMicron]}] \
+    [expr {double($pin_y) / [$block getDbUnitsPerMicron]}]]
   insert_buffer -load_pins [list [[$iterm getInst] getName]/clk] \
     -buffer_cell [[$leaf_buffer getMaster] getName] \
-    -location [list [expr {double($pin_x) / [$block getDbUnitsPerMicron]}] [expr {double($pin_y) / [$block getDbUnitsPerMicron]}]] \
+    -location $location \
     -buffer_name clkbuf_sram_$sram_index \
     -net_name clknet_sram_$sram_index
   puts [format "%s/clk behind clkbuf_sram_%d on %s" [[$iterm getInst] getName] $sram_index [$feed_net getName]]

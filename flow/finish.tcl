@@ -15,17 +15,23 @@ set ::clock_tree_built 1
 open_stage $out/5_route.odb
 set block [ord::get_db_block]
 
-# Fill every row. Decap cells are left out because they would be added
-# under finished wires and could break spacing to them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill every row, in each Vt flavor so every gap matches its neighbors'
+# implant. Decap cells are left out because they would be added under
+# finished wires and could break spacing to them.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
 # Database, netlist and DEF before extraction, which drops the router's
-# patches. The DEF is for streaming, so the keep-out's placement blockage
-# and routing obstructions leave it: neither has a layer in the GDS.
+# patches. The DEF is only for streaming, so the keep-out's placement
+# blockage and routing obstructions are left out of it, because neither
+# has a GDS layer.
 write_db $out/6_final.odb
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $out/6_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $out/6_final.v
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }

@@ -50,8 +50,8 @@ if {[check_antennas -report_file $reports/5_global_antennas.txt] > 0} {
 }
 write_db $out/5_1_grt.odb
 
-# Go on only with no overflow and nearly met timing. Setup came out 20 to
-# 45 ps better after detailed routing than at global route on this kit.
+# Go on only with no overflow and nearly met timing. Setup usually gains 20
+# to 45 ps from global to detailed routing on this kit.
 set overflow_cells 0
 if {[file exists $congestion_report]} {
   set channel [open $congestion_report]
@@ -86,29 +86,32 @@ while {[check_antennas -report_file $reports/5_route_antennas.txt] > 0 && $anten
   incr antenna_rounds
 }
 
-# Markers, wire length and vias on signal and clock nets
+# The routed database is written before any report, so that a report
+# cannot lose two hours of routing
 set markers [drt::detailed_route_num_drvs]
+if {$markers > 0} {
+  write_db $out/5_route_markers.odb
+} else {
+  write_db $out/5_route.odb
+}
+
+# Markers and wire length of signal and clock nets
 set wire_length 0
-set vias 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set wire_length [expr {$wire_length + [$wire getLength]}]
-    incr vias [llength [$wire getVias]]
+    set wire_length [expr {$wire_length + [$wire length]}]
   }
 }
 set channel [open $summary a]
 puts $channel "Detailed route markers: $markers"
-puts $channel [format "Wire length: %.0f um, vias: %d" \
-  [expr {double($wire_length) / [$block getDbUnitsPerMicron]}] $vias]
+puts $channel [format "Wire length: %.0f um" [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
 close $channel
 report_area_summary $summary
 
 if {$markers > 0} {
-  write_db $out/5_route_markers.odb
   error "detailed route ends with $markers markers, see $reports/5_route_drc.rpt"
 }
-write_db $out/5_route.odb

@@ -56,15 +56,17 @@ input net that it drives.
 
 Diagnosis. Setup and hold are met at both stages and global routing has no
 overflow, so detailed routing was started. The hold repair is the weak
-point: 7,695 buffers, 15% of the cells, most of them on the SRAM inputs. The
-SRAM clock pins hang at the leaves of the register tree, and their clock
-arrives 45 to 60 ps after the mean register arrival (for example 235.8 ps at
-the interpolation table against 176.9 ps at its address register, FF). On
-top of the macros' own hold requirement of about 50 ps that skew needs
-several buffers on every address and write-data bit. The next run moves the
-SRAM clock pins up the tree to about the mean register arrival, which should
-remove most of these buffers and bring the placed count back toward the
-50,000-cell estimate.
+point: 7,695 buffers, 15% of the cells. A sample of 2,068 endpoints that
+missed hold at FF before repair (the same scripts on the four-lane copy)
+held 1,565 scan inputs, 293 SRAM inputs and 210 D pins. The chains are
+stitched by location across the branches of different clock gates, so a
+scan link often runs from a late branch to an early one, and that is the
+main cost. The SRAM inputs add to it: the SRAM clock pins hang at the
+leaves of the register tree and their clock arrives 45 to 60 ps after the
+mean register arrival (for example 235.8 ps at the interpolation table
+against 176.9 ps at its address register, FF), on top of the macros' own
+hold requirement of about 50 ps. The next run orders each chain by clock
+gate before location, and moves the SRAM clock up the tree.
 
 A first try at that, feeding each SRAM's own leaf buffer from the net one
 level above the nearest register leaf, moved nothing: all six took the
@@ -76,8 +78,17 @@ stopped and the script left unchanged. The SRAM branch needs buffers placed
 along its own route from an upper level of the tree.
 
 Detailed routing. The first pass took 33 minutes at 8 threads and left
-12,340 violations for the optimization passes. The result of detailed
-routing is in the next record, if any; it had not finished when this record
-was written.
+12,340 violations, most on M2 (end-of-line keep-out and shorts at pin
+access, as the four-lane copy showed with 16,202). The run was stopped in
+its second pass, because the route script it had loaded called an odb
+method that does not exist (``getVias``) after detailed routing and would
+have ended before writing the database. The script now writes the database
+before its reports. Detailed routing at this density takes about two hours
+on 8 threads; raising the global-route adjustment on M2 and M3 is untried.
+
+The flow's own static IR analysis on the clock-tree database, with default
+activity (132 mW at SS), gave a worst drop of 18.8% on VDD and 16.2% on VSS
+against the 3% limit. It is an estimate without the workload's activity,
+but the grid needs work before sign-off.
 
 Not run here: extraction, DRC, LVS, IR drop and the full sign-off run.

@@ -36,7 +36,7 @@ is **not signed off**: no whole sign-off run has been made yet.
 | Keep-out | no cells, no wires below M5 | 0 cells, M1 to M4 blocked | r03 |
 | Vt mix | SLVT at most 28% of cells | 0% | r03 |
 | Stall loop | one cycle, no exception | 369.3 ps worst slack after the clock tree (SS, OCV, placement estimates) | r04, scripts/loop_report.tcl |
-| IR drop | 3% per rail | not measured | |
+| IR drop | 3% per rail | 18.8% VDD, 16.2% VSS in the flow's own estimate at default activity; not signed off | r04 |
 | DRC, LVS | kit deck clean | not run | |
 
 ## Closed and open
@@ -48,8 +48,8 @@ coverage (99.6% of lines, 99.2% of branches) and mutants (29 of 30 and 19 of
 and scan chains; the clock tree and global route with setup and hold met;
 the project's own checks.
 
-Open: detailed routing, GDS and the whole sign-off run; the hold buffers at
-the SRAM inputs; the rows in [signoff/pending](signoff/pending). The RTL is
+Open: detailed routing, GDS and the whole sign-off run; the hold buffers on
+scan links and SRAM inputs; the power grid's IR drop; the rows in [signoff/pending](signoff/pending). The RTL is
 not frozen yet.
 
 ## Tools
