@@ -8,8 +8,9 @@ net during the build and joined to the register tree after it. The
 constraints are read again with the tree built, then setup is repaired at SS
 and hold at FF.
 
-After the clock tree and repair (func mode, propagated clocks, placement
-estimates):
+After the clock tree and repair (the flow's own mode, in which scan_en and
+scan_mode are free and no case analysis applies; propagated clocks,
+placement estimates):
 
 .. code-block:: text
 
@@ -27,7 +28,7 @@ estimates):
    cells 62978 (hold buffers 7695), cell area 8208.5 um2, utilization 57.5%
 
 Global route on M2 to M7 (clocks M4 to M7), with repair at global-route
-parasitics:
+parasitics, in the same mode:
 
 .. code-block:: text
 

@@ -2,8 +2,10 @@ Runs
 ====
 
 One row per run that decided something. Slack is at SS with OCV and the
-specification's uncertainty, in the func mode, on the stage's own parasitics
-(placement estimates with ideal clocks before the clock tree). Hold is at FF.
+specification's uncertainty, on the stage's own parasitics (placement
+estimates with ideal clocks before the clock tree). It is in the func mode
+for r01 and r03, and in the flow's own mode, which leaves the scan inputs
+free, for r04. Hold is at FF.
 Area is the standard-cell area without taps and fill.
 
 .. list-table::

@@ -18,7 +18,7 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 The picture shows the placed block (run r03): the four position banks in the
 west bay, the cell table at the north edge, the interpolation table in the
-north-east corner and the monitor keep-out left of center.
+north-east corner and the monitor keep-out just right of center.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ is **not signed off**: no whole sign-off run has been made yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func mode | 941 ps at SS with OCV, 28 ps uncertainty | +9.1 ps at global route (propagated clocks, global-route parasitics); +74.5 ps after placement | r04, r03 |
+| Clock, func mode | 941 ps at SS with OCV, 28 ps uncertainty | +9.1 ps at global route in the flow's own mode, which leaves the scan inputs free (propagated clocks, global-route parasitics); +74.5 ps in func after placement | r04, r03 |
 | Hold | at FF, 8 ps uncertainty | +4.8 ps at global route, after 7,695 hold buffers | r04 |
 | Sustained workload | issue in at least 95% of cycles | 99.9% (water box, 450 atoms, RTL bench) | bench `test=workload` |
 | Size | about 50,000 placed cells | 51,404 after placement, 62,978 after the clock tree and hold repair | r03, r04 |
