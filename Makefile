@@ -27,9 +27,13 @@ route: $(OUT)/5_route.odb
 finish: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
-signoff:
-	@echo "make $@: this stage is not in the flow yet" >&2
-	@exit 1
+# Everything from the sources to GDS, then the sign-off command and the
+# own checks on the routed database. A missed item that is on the pending
+# list leaves the verdict open, and any other miss stops make.
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
+signoff: views
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(MAKE) checks CHECK_ODB=$(OUT)/6_final.odb CHECK_SPEF=$(OUT)/6_final.spef
 
 # Inputs of each stage, hashed by content. The checkout's dates change
 # every time it is laid out again while the build survives, so a stage

@@ -390,11 +390,21 @@ the same order.
 Power, clock tree and Vt
 ------------------------
 
-The grid has M1 and M2 follow-pin rails, a sparse M5/M6 mesh that also lands
-on the macros' M4 supply pins, and the main straps on M8 and M9. The block's
-VDD and VSS pins are its M9 straps, and no signal goes above M7. Static IR
-drop stays within 3% on each rail, with 1.5 mW for each bank, 2.0 mW for the
-interpolation table and 0.6 mW for the cell table.
+The grid has M1 and M2 follow-pin rails, an M5/M6 mesh with a pair of
+straps every 5.4 um that also lands on the macros' M4 supply pins, and M9
+straps every 10.8 um. The block's VDD and VSS pins are its M9 straps, and no
+signal goes above M7. There are no M8 straps, because one of the other net
+would lie across the M6 to M9 via stacks. Static IR drop stays within 3% on
+each rail, with 1.5 mW for each bank, 2.0 mW for the interpolation table and
+0.6 mW for the cell table.
+
+The mesh is that dense because the rails are 18 nm wide and the row pieces
+in the channel between the banks are fed from one side only. With straps
+every 10.8 um and M8/M9 straps every 21.6 um, the flow's own static analysis
+of the placed block gave a worst drop of 10.5% on VDD at the default
+activity (93 mW at SS), most of it along those row pieces and the M6 straps
+south of the keep-out. The present grid gave 3.7% on the same analysis (run
+r05).
 
 The clock enters on the north edge. The SRAM clock pins join the register
 tree after clock tree synthesis, so that the macros are not clocked early.

@@ -9,6 +9,10 @@ file delete $summary
 
 open_stage $out/3_place.odb
 set_dont_use $dont_use
+
+# The HB delay cells fall under the platform's bar on fractional drives.
+# Hold repair takes them back, since one gives the delay of several buffers.
+unset_dont_use {*/HB*xp67_ASAP7_75t_*}
 set block [ord::get_db_block]
 
 # Clock wires run mostly on M5, at 19 mohm/um. The platform's estimate of
@@ -112,8 +116,8 @@ report_slack_summary $summary "Before repair"
 report_clock_summary $summary
 
 # Setup at the slow corner, then hold at the fast corner for both clocks.
-# The SRAM inputs need about 50 ps of hold at every corner, which takes a
-# few buffers on each.
+# The SRAM inputs need about 50 ps of hold at every corner, which the HB
+# delay cells give in fewer cells than plain buffers.
 set_placement_padding -global -left 1 -right 1
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10

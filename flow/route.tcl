@@ -10,13 +10,20 @@ file delete $summary
 set ::clock_tree_built 1
 open_stage $out/4_cts.odb
 set_dont_use $dont_use
+unset_dont_use {*/HB*xp67_ASAP7_75t_*}
 set block [ord::get_db_block]
 
 # Signals on M2 to M7 and clocks on M4 to M7. Nothing is routed above M7,
 # where the power straps run. The keep-out's M1 to M4 obstructions are
 # already in the database.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# Most pin-access markers of detailed routing were on M2, which global
+# routing had filled to 40% while M4 to M7 stood below 18%. Less capacity
+# on M2 and M3 lifts the longer routes.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
 
 # Global route. Congestion is allowed here only so that an overflowed
 # route is written out and stopped below rather than lost.

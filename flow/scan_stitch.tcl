@@ -1,30 +1,60 @@
-# Scan chains by location: seven on clk and the last on reg_clk. Each clock's
-# flops are cut into strips of equal count from west to east, and a chain
-# runs up the west half of its strip and back down the east half, so that it
-# starts and ends near its ports on the south edge. SDFH has only QN, so
-# the data inverts at every stage.
+# Scan chains by clock gate, then by location: seven on clk and the last on
+# reg_clk. A scan link joins two flops with no logic between them, so a link
+# from a late clock-gate branch to an early one misses hold by the skew
+# between the branches. We therefore keep the flops of one gated clock net
+# together, and cross between nets only where a group ends. Groups follow
+# their centroids from west to east, and inside a group the chain snakes up
+# and down bands 10 um wide. SDFH has only QN, so the data inverts at every
+# stage.
+
+proc snake_order {flops} {
+  set band_width [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set ordered {}
+  foreach flop [lsort -integer -index 1 $flops] {
+    set band [expr {[lindex $flop 1] / $band_width}]
+    lappend bands($band) $flop
+  }
+  foreach band [lsort -integer [array names bands]] {
+    if {$band % 2 == 0} {
+      set ordered [concat $ordered [lsort -integer -increasing -index 2 $bands($band)]]
+    } else {
+      set ordered [concat $ordered [lsort -integer -decreasing -index 2 $bands($band)]]
+    }
+  }
+  return $ordered
+}
 
 # Chains of equal length for one clock domain, each a list of instances
 proc scan_chains {clock count} {
-  set flops {}
+  set groups [dict create]
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
-      lappend flops [list $inst $x $y]
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
     }
   }
-  set flops [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
+
+  set centroids {}
+  dict for {net flops} $groups {
+    set sum 0
+    foreach flop $flops {
+      set sum [expr {$sum + [lindex $flop 1]}]
+    }
+    lappend centroids [list $net [expr {$sum / [llength $flops]}]]
+  }
+
+  set flops {}
+  foreach entry [lsort -integer -index 1 $centroids] {
+    set flops [concat $flops [snake_order [dict get $groups [lindex $entry 0]]]]
+  }
+  puts "Scan order on $clock: [dict size $groups] clock nets"
 
   set chains {}
   set total [llength $flops]
   for {set k 0} {$k < $count} {incr k} {
-    set strip [lrange $flops [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set west [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set east [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
     set chain {}
-    foreach flop [concat $west $east] {
+    foreach flop [lrange $flops [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]] {
       lappend chain [lindex $flop 0]
     }
     lappend chains $chain
