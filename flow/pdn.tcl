@@ -15,13 +15,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 0.600 -spacing 0.600 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # pdngen's own via arrays above M6 set their cuts closer than the kit's
-# DRC deck allows, so the cut pitch is widened to 0.114 um
+# DRC deck allows, so the cut pitch is widened to 0.114 um. The stacks
+# leave M7 and M8 pads as wide as an M9 strap, and M7 may be at most
+# 0.64 um wide across its direction (M7.W.2), so the M9 straps are 0.6 um.
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
 
 # SRAM supply pins are M4 bars, crossed by the M5 straps

@@ -23,9 +23,33 @@ setattr -set keep 1 w:*_sync.q
 # Clock gates and SRAMs stay as instantiated
 setattr -set keep 1 t:ICG* t:fakeram*
 
-# Generic logic, Booth multipliers and Kogge-Stone carry chains
-synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
-opt -purge
+# Generic logic, Booth multipliers and Kogge-Stone carry chains. This is
+# the stock synth script without FSM recoding, and with -keepdc on every
+# optimization. A recoded state register, or a flop whose input synthesis
+# proves constant, has no partner in the RTL, so the netlist could no
+# longer be proved equal to the RTL register by register.
+hierarchy -check -top $design
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+opt -keepdc -nodffe -nosdff
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -keepdc -fast -full
+memory_map
+opt -keepdc -full
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -keepdc -fast
+opt -keepdc -purge
 
 # Every flop is named after the RTL signal it drives, so the netlist can
 # be matched register by register

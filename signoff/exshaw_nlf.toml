@@ -7,7 +7,7 @@ final = "6_final"
 [files]
 synth = "build/exshaw_nlf/1_synth.v"
 odb = "build/exshaw_nlf/$final.odb"
-gds = "build/exshaw_nlf/6_final.gds"
+gds = "build/exshaw_nlf/$final.gds"
 
 [[mode]]
 name = "func"

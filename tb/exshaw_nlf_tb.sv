@@ -133,47 +133,7 @@ module exshaw_nlf_tb;
   end
 
   // Design under test
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
-  logic load_i_valid = 1'b0;
-  logic [63:0] load_i_data = '0;
-  logic load_o_ready;
-  logic edge_o_valid;
-  logic [244:0] edge_o_data;
-  logic edge_i_ready = 1'b0;
-  logic reg_i_req = 1'b0;
-  logic reg_i_write = 1'b0;
-  logic [7:0] reg_i_addr = '0;
-  logic [31:0] reg_i_wdata = '0;
-  logic reg_o_ack;
-  logic [31:0] reg_o_rdata;
-  logic scan_en = 1'b0;
-  logic scan_mode = 1'b0;
-  logic [7:0] scan_in = '0;
-  logic [7:0] scan_out;
-
-  exshaw_nlf dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .reg_clk      (reg_clk),
-    .reg_rst_n    (reg_rst_n),
-    .load_i_valid (load_i_valid),
-    .load_i_data  (load_i_data),
-    .load_o_ready (load_o_ready),
-    .edge_o_valid (edge_o_valid),
-    .edge_o_data  (edge_o_data),
-    .edge_i_ready (edge_i_ready),
-    .reg_i_req    (reg_i_req),
-    .reg_i_write  (reg_i_write),
-    .reg_i_addr   (reg_i_addr),
-    .reg_i_wdata  (reg_i_wdata),
-    .reg_o_ack    (reg_o_ack),
-    .reg_o_rdata  (reg_o_rdata),
-    .scan_en      (scan_en),
-    .scan_mode    (scan_mode),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out)
-  );
+  `include "tb/exshaw_nlf_dut.svh"
 
   // Errors and end of test
   int cycle = 0;
@@ -320,6 +280,7 @@ module exshaw_nlf_tb;
   bit prev_edge_ready = 1'b0;
   bit prev_load_ready = 1'b0;
   bit prev_core_suspended = 1'b1;
+  bit core_reset_acted = 1'b0;
   int core_low_samples = 0;
   int core_high_samples = 0;
   int load_ready_fall_cycle = -1;
@@ -396,6 +357,24 @@ module exshaw_nlf_tb;
     endcase
   endfunction
 
+  // Reset windows of a port, from its samples since the reset pin changed.
+  // Its outputs must be 0 while quiet, and its protocol is not checked while
+  // suspended.
+  function automatic void track_reset(input logic level, ref int low_samples, ref int high_samples,
+                                      output bit quiet, output bit suspended);
+    if (!level) begin
+      low_samples++;
+      high_samples = 0;
+    end else begin
+      low_samples = 0;
+      if (high_samples < 1000000) begin
+        high_samples++;
+      end
+    end
+    quiet = (!level && low_samples >= 4) || (level && high_samples <= 2);
+    suspended = !level || high_samples <= 2;
+  endfunction
+
   // Core-side agent. After each clk edge it samples the outputs, checks both
   // valid/ready ports and drives edge_i_ready and the load beats.
   always @(posedge clk) begin : core_agent
@@ -412,20 +391,14 @@ module exshaw_nlf_tb;
     load_transfer = load_i_valid && prev_load_ready;
 
     // core reset windows
-    if (!rst_n) begin
-      core_low_samples++;
-      core_high_samples = 0;
-    end else begin
-      core_low_samples = 0;
-      if (core_high_samples < 1000000) begin
-        core_high_samples++;
-      end
+    track_reset(rst_n, core_low_samples, core_high_samples, core_quiet, core_suspended);
+    if (core_quiet) begin
+      core_reset_acted = 1'b1;
     end
-    core_quiet = (!rst_n && core_low_samples >= 4) || (rst_n && core_high_samples <= 2);
-    core_suspended = !rst_n || core_high_samples <= 2;
 
-    // edge port
-    if (edge_transfer) begin
+    // edge port. Until the first reset has reached the ports, edge_o_valid
+    // holds whatever the flops powered up with, so nothing is judged there.
+    if (edge_transfer && core_reset_acted) begin
       collect_edge(prev_edge_data);
     end
     if (!core_suspended && !prev_core_suspended && prev_edge_valid && !prev_edge_ready) begin
@@ -512,17 +485,7 @@ module exshaw_nlf_tb;
     bit reg_quiet;
     bit reg_suspended;
     #(REG_SAMPLE_NS);
-    if (!reg_rst_n) begin
-      reg_low_samples++;
-      reg_high_samples = 0;
-    end else begin
-      reg_low_samples = 0;
-      if (reg_high_samples < 1000000) begin
-        reg_high_samples++;
-      end
-    end
-    reg_quiet = (!reg_rst_n && reg_low_samples >= 4) || (reg_rst_n && reg_high_samples <= 2);
-    reg_suspended = !reg_rst_n || reg_high_samples <= 2;
+    track_reset(reg_rst_n, reg_low_samples, reg_high_samples, reg_quiet, reg_suspended);
     if (reg_quiet && reg_o_ack) begin
       fail("reg_o_ack is 1 during a register-port reset");
     end
@@ -718,11 +681,21 @@ module exshaw_nlf_tb;
     return case_params[int'(address) - int'(REG_GRID)];
   endfunction
 
+  task automatic expect_case_params(input string what);
+    for (bit [7:0] address = REG_GRID; address <= REG_SEG_SHIFT; address++) begin
+      expect_reg(address, case_register(address) & field_mask(address), what);
+    end
+  endtask
+
   // Resets
+  real rst_n_fall_ns = 0.0;
+  real rst_n_rise_ns = 0.0;
+
   task automatic core_reset_assert();
     @(posedge clk);
     #(clk_reset_ns);
     rst_n = 1'b0;
+    rst_n_fall_ns = $realtime;
     load_ready_rule = RULE_NONE;
   endtask
 
@@ -730,6 +703,13 @@ module exshaw_nlf_tb;
     @(posedge clk);
     #(clk_reset_ns);
     rst_n = 1'b1;
+    rst_n_rise_ns = $realtime;
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    core_reset_assert();
+    repeat (cycles) @(posedge clk);
+    core_reset_release();
   endtask
 
   task automatic reg_reset_assert();
@@ -742,6 +722,12 @@ module exshaw_nlf_tb;
     @(posedge reg_clk);
     #(REG_RESET_NS);
     reg_rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(input int cycles);
+    reg_reset_assert();
+    repeat (cycles) @(posedge reg_clk);
+    reg_reset_release();
   endtask
 
   task automatic reset_both();
@@ -767,6 +753,43 @@ module exshaw_nlf_tb;
     end
   endtask
 
+  // A register write raised three cycles into a core reset
+  task automatic write_in_core_reset(input bit [7:0] address, input bit [31:0] data);
+    fork
+      core_reset_pulse(14);
+      begin
+        while (rst_n) begin
+          @(posedge clk);
+        end
+        repeat (3) @(posedge clk);
+        reg_write(address, data);
+      end
+    join
+  endtask
+
+  // A register access met by a register-port reset, which falls the given
+  // number of reg_clk cycles after the request rises
+  task automatic access_in_reg_reset(input bit write, input bit [7:0] address, input bit [31:0] data,
+                                     input int delay, input int length, output bit [31:0] read_data,
+                                     output bit completed, output bit acknowledged);
+    fork
+      reg_access(write, address, data, read_data, completed);
+      begin
+        wait_for_request();
+        repeat (delay) @(posedge reg_clk);
+        reg_reset_assert();
+        acknowledged = host_ack_seen;
+        repeat (length) @(posedge reg_clk);
+        reg_reset_release();
+      end
+    join
+  endtask
+
+  task automatic access_after_reg_reset();
+    reg_cycle();
+    expect_reg(REG_ID, ID_VALUE, "first access after a register-port reset");
+  endtask
+
   // Load stream
   function automatic void queue_beat(logic [63:0] data);
     load_queue.push_back('{data: data, retag: 1'b0, index: 10'd0, number: 10'd0});
@@ -781,6 +804,14 @@ module exshaw_nlf_tb;
       queue_beat({next_random(host_random), next_random(host_random)});
     end
   endfunction
+
+  // Plain beats, so the numbers of the atoms are not retagged
+  task automatic stream_positions();
+    reg_write(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, 0));
+    for (int index = 0; index < case_atoms; index++) begin
+      queue_beat(case_positions[index]);
+    end
+  endtask
 
   task automatic wait_load_drain();
     int waited;
@@ -820,7 +851,25 @@ module exshaw_nlf_tb;
     edge_mismatches = 0;
     last_edge_cycle = -1;
     load_ready_rise_cycle = -1;
+    load_ready_rule = RULE_NONE;
   endfunction
+
+  function automatic void disarm_run();
+    run_armed = 1'b0;
+    load_ready_rule = RULE_HIGH;
+  endfunction
+
+  task automatic wait_for_edges(input int count);
+    while (edges_received < count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic hold_output(input int cycles);
+    ready_mode = READY_HOST;
+    ready_level = 1'b0;
+    repeat (cycles) @(posedge clk);
+  endtask
 
   // Run procedures, one process for the same reason as the register host
   localparam int DO_LOAD_CASE      = 1;
@@ -918,10 +967,14 @@ module exshaw_nlf_tb;
     check_run();
   endtask
 
-  task automatic load_and_run(input string name);
+  task automatic prepare_case(input string name);
     load_case(name);
     load_memories();
     write_params();
+  endtask
+
+  task automatic load_and_run(input string name);
+    prepare_case(name);
     run_case();
   endtask
 
@@ -1010,7 +1063,6 @@ module exshaw_nlf_tb;
   task automatic do_start(input bit accepted);
     if (accepted) begin
       arm_run();
-      load_ready_rule = RULE_NONE;
     end else begin
       load_ready_rule = RULE_HIGH;
     end
@@ -1088,8 +1140,7 @@ module exshaw_nlf_tb;
       fail($sformatf("%s: ACTIVE %0d outside %0d to %0d", case_name, run_active, run_issued,
                      run_done_cycle - run_start_cycle));
     end
-    run_armed = 1'b0;
-    load_ready_rule = RULE_HIGH;
+    disarm_run();
     note($sformatf("run %s: %0d edges, %0d mismatches, ISSUED %0d, ACTIVE %0d, %0d cycles", case_name,
                    edges_received, edge_mismatches, run_issued, run_active, run_done_cycle - run_start_cycle));
   endtask
@@ -1152,9 +1203,7 @@ module exshaw_nlf_tb;
     // all but the last edge
     if (remaining > 1) begin
       hold_from_edge = case_edge_count - 1;
-      while (edges_received < hold_from_edge) begin
-        @(posedge clk);
-      end
+      wait_for_edges(hold_from_edge);
       repeat (40) @(posedge clk);
       expect_reg(REG_STATUS, STATUS_BUSY, {case_name, " STATUS with one edge held"});
       expect_reg(REG_ACTIVE, active_held, {case_name, " ACTIVE after the last group"});
@@ -1182,10 +1231,7 @@ module exshaw_nlf_tb;
     longint tenths;
     watchdog_ns = 60000.0;
     ready_mode = READY_ALWAYS;
-    load_case(CASE_WORKLOAD);
-    load_memories();
-    write_params();
-    run_case();
+    load_and_run(CASE_WORKLOAD);
     if (run_active == 0) begin
       fail("ACTIVE is 0 after the workload");
       return;
@@ -1204,10 +1250,8 @@ module exshaw_nlf_tb;
     watchdog_ns = 60000.0;
     ready_mode = READY_RANDOM;
     load_gap_percent = 30;
-    load_case(CASE_CLOSE);
-    load_memories();
+    prepare_case(CASE_CLOSE);
     load_gap_percent = 0;
-    write_params();
     run_case();
   endtask
 
@@ -1223,9 +1267,7 @@ module exshaw_nlf_tb;
     watchdog_ns = 30000.0;
     ready_mode = READY_HOST;
     ready_level = 1'b1;
-    load_case(CASE_MEDIUM);
-    load_memories();
-    write_params();
+    prepare_case(CASE_MEDIUM);
     start_run(1'b1);
     stalls = 0;
     while (edges_received < expected_total - 8 && stalls < 4) begin
@@ -1277,8 +1319,6 @@ module exshaw_nlf_tb;
     int begun_trials;
     int window_trials;
     int edges_at_reset;
-    real release_time;
-    real assert_time;
     watchdog_ns = 60000.0;
     ready_mode = READY_RANDOM;
     load_case(CASE_MEDIUM);
@@ -1291,12 +1331,8 @@ module exshaw_nlf_tb;
 
     // mid-run, with a register read in flight
     start_run(1'b1);
-    while (edges_received < expected_total / 3) begin
-      @(posedge clk);
-    end
-    ready_mode = READY_HOST;
-    ready_level = 1'b0;
-    repeat (40) @(posedge clk);
+    wait_for_edges(expected_total / 3);
+    hold_output(40);
     if (!edge_o_valid) begin
       fail("bench: no record waits on the edge port before the core reset");
     end
@@ -1340,23 +1376,8 @@ module exshaw_nlf_tb;
     expect_reg(REG_EDGES, 32'h0, "EDGES after a core reset");
 
     // a write raised during the reset waits for its end
-    fork
-      begin
-        core_reset_assert();
-        assert_time = $realtime;
-        repeat (14) @(posedge clk);
-        core_reset_release();
-        release_time = $realtime;
-      end
-      begin
-        while (rst_n) begin
-          @(posedge clk);
-        end
-        repeat (3) @(posedge clk);
-        reg_write(REG_BOX_X, 32'h0000_1234);
-      end
-    join
-    if (host_ack_time <= release_time) begin
+    write_in_core_reset(REG_BOX_X, 32'h0000_1234);
+    if (host_ack_time <= rst_n_rise_ns) begin
       fail("a register access was acknowledged while the core was in reset");
     end
     expect_reg(REG_BOX_X, 32'h0000_1234, "write raised during a core reset");
@@ -1368,16 +1389,11 @@ module exshaw_nlf_tb;
     run_case();
 
     // mid-load
-    reg_write(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, 0));
-    for (int index = 0; index < case_atoms; index++) begin
-      queue_beat(case_positions[index]);
-    end
+    stream_positions();
     while (load_queue.size() > case_atoms / 2) begin
       @(posedge clk);
     end
-    core_reset_assert();
-    repeat (6) @(posedge clk);
-    core_reset_release();
+    core_reset_pulse(6);
     wait_load_drain();
     load_ready_rule = RULE_HIGH;
     load_positions();
@@ -1398,22 +1414,17 @@ module exshaw_nlf_tb;
     for (int delay = latency - 5; delay <= latency + 1; delay++) begin
       write_params();
       arm_run();
-      load_ready_rule = RULE_NONE;
       load_ready_fall_cycle = -1;
       fork
         reg_access(1'b1, REG_CONTROL, 32'h1, value, completed);
         begin
           wait_for_request();
           repeat (delay > 0 ? delay : 0) @(posedge clk);
-          core_reset_assert();
-          assert_time = $realtime;
-          repeat (6) @(posedge clk);
-          core_reset_release();
+          core_reset_pulse(6);
         end
       join
       repeat (8) @(posedge clk);
-      load_ready_rule = RULE_HIGH;
-      run_armed = 1'b0;
+      disarm_run();
       begun = load_ready_fall_cycle >= 0 && load_ready_fall_reset_samples <= 2;
       if (!completed) begin
         fail("a start met by a core reset did not complete");
@@ -1421,7 +1432,7 @@ module exshaw_nlf_tb;
       reg_read(REG_STATUS, value);
       if (begun) begin
         begun_trials++;
-        if (host_ack_time > assert_time) begin
+        if (host_ack_time > rst_n_fall_ns) begin
           window_trials++;
         end
         if (value != 32'h0) begin
@@ -1439,20 +1450,7 @@ module exshaw_nlf_tb;
     expect_reg(REG_GRID, 32'h0, "GRID after a core reset");
 
     // a start that the core had not begun is performed once after the reset
-    fork
-      begin
-        core_reset_assert();
-        repeat (14) @(posedge clk);
-        core_reset_release();
-      end
-      begin
-        while (rst_n) begin
-          @(posedge clk);
-        end
-        repeat (3) @(posedge clk);
-        reg_write(REG_CONTROL, 32'h1);
-      end
-    join
+    write_in_core_reset(REG_CONTROL, 32'h1);
     load_ready_rule = RULE_HIGH;
     repeat (20) @(posedge clk);
     expect_reg(REG_STATUS, STATUS_RESET_START, "start raised during a core reset");
@@ -1460,12 +1458,8 @@ module exshaw_nlf_tb;
     // a core reset in a stream of transfers, EDGES read first after it
     write_params();
     start_run(1'b1);
-    while (edges_received < expected_total / 2) begin
-      @(posedge clk);
-    end
-    ready_mode = READY_HOST;
-    ready_level = 1'b0;
-    repeat (60) @(posedge clk);
+    wait_for_edges(expected_total / 2);
+    hold_output(60);
     ready_level = 1'b1;
     core_reset_assert();
     edges_at_reset = edges_received;
@@ -1497,29 +1491,15 @@ module exshaw_nlf_tb;
     int start_cycle;
     watchdog_ns = 60000.0;
     ready_mode = READY_RANDOM;
-    load_case(CASE_MEDIUM);
-    load_memories();
-    write_params();
+    prepare_case(CASE_MEDIUM);
 
     // mid-run and mid-access
     start_run(1'b1);
-    while (edges_received < expected_total / 4) begin
-      @(posedge clk);
-    end
-    fork
-      reg_access(1'b0, REG_STATUS, 32'h0, value, completed);
-      begin
-        wait_for_request();
-        repeat (2) @(posedge reg_clk);
-        reg_reset_assert();
-        repeat (5) @(posedge reg_clk);
-        reg_reset_release();
-      end
-    join
+    wait_for_edges(expected_total / 4);
+    access_in_reg_reset(1'b0, REG_STATUS, 32'h0, 2, 5, value, completed, ack_before_reset);
 
     // an access in the first cycle after the reset ends
-    reg_cycle();
-    expect_reg(REG_ID, ID_VALUE, "first access after a register-port reset");
+    access_after_reg_reset();
     reg_read(REG_STATUS, status);
     if (status != STATUS_BUSY && status != STATUS_DONE) begin
       fail($sformatf("STATUS 0x%08h after a register-port reset in mid-run", status));
@@ -1527,29 +1507,19 @@ module exshaw_nlf_tb;
 
     // mid-run, host idle
     repeat (200) @(posedge clk);
-    reg_reset_assert();
-    repeat (4) @(posedge reg_clk);
-    reg_reset_release();
-    reg_cycle();
-    expect_reg(REG_ID, ID_VALUE, "first access after a register-port reset");
+    reg_reset_pulse(4);
+    access_after_reg_reset();
     if (run_aborted) begin
       fail("a register-port reset stopped the run");
     end
-    for (bit [7:0] address = REG_GRID; address <= REG_SEG_SHIFT; address++) begin
-      expect_reg(address, case_register(address) & field_mask(address), "parameter after a register-port reset");
-    end
+    expect_case_params("parameter after a register-port reset");
     wait_run_done();
     check_run();
 
     // a load stream goes on through a register-port reset
-    reg_write(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, 0));
-    for (int index = 0; index < case_atoms; index++) begin
-      queue_beat(case_positions[index]);
-    end
+    stream_positions();
     repeat (case_atoms / 3) @(posedge clk);
-    reg_reset_assert();
-    repeat (4) @(posedge reg_clk);
-    reg_reset_release();
+    reg_reset_pulse(4);
     wait_load_drain();
     reg_cycle();
     expect_reg(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, case_atoms), "after a load across a register-port reset");
@@ -1558,20 +1528,8 @@ module exshaw_nlf_tb;
     for (int step = 0; step < 12; step++) begin
       reg_read(REG_BOX_Y, old_value);
       new_value = 32'(16'h1357 + 16'(step) * 16'h0911);
-      ack_before_reset = 1'b0;
-      fork
-        reg_access(1'b1, REG_BOX_Y, new_value, value, completed);
-        begin
-          wait_for_request();
-          repeat (step) @(posedge reg_clk);
-          reg_reset_assert();
-          ack_before_reset = host_ack_seen;
-          repeat (4) @(posedge reg_clk);
-          reg_reset_release();
-        end
-      join
-      reg_cycle();
-      expect_reg(REG_ID, ID_VALUE, "first access after a register-port reset");
+      access_in_reg_reset(1'b1, REG_BOX_Y, new_value, step, 4, value, completed, ack_before_reset);
+      access_after_reg_reset();
       reg_read(REG_BOX_Y, value);
       if (ack_before_reset && value != new_value) begin
         fail($sformatf("write acknowledged before a register-port reset was lost (step %0d)", step));
@@ -1583,17 +1541,7 @@ module exshaw_nlf_tb;
 
     // start met by the reset
     arm_run();
-    load_ready_rule = RULE_NONE;
-    fork
-      reg_access(1'b1, REG_CONTROL, 32'h1, value, completed);
-      begin
-        wait_for_request();
-        repeat (3) @(posedge reg_clk);
-        reg_reset_assert();
-        repeat (4) @(posedge reg_clk);
-        reg_reset_release();
-      end
-    join
+    access_in_reg_reset(1'b1, REG_CONTROL, 32'h1, 3, 4, value, completed, ack_before_reset);
     start_cycle = host_cycle_at_req;
     reg_cycle();
     repeat (300) @(posedge clk);
@@ -1609,8 +1557,7 @@ module exshaw_nlf_tb;
       if (status != STATUS_DONE) begin
         fail($sformatf("STATUS 0x%08h after a start dropped by a register-port reset", status));
       end
-      run_armed = 1'b0;
-      load_ready_rule = RULE_HIGH;
+      disarm_run();
     end
 
     // a clean run afterwards
@@ -1726,16 +1673,12 @@ module exshaw_nlf_tb;
     ready_mode = READY_HOST;
     ready_level = 1'b0;
     start_run(1'b1);
-    for (bit [7:0] address = REG_GRID; address <= REG_SEG_SHIFT; address++) begin
-      expect_reg(address, case_register(address) & field_mask(address), "parameter during a run");
-    end
+    expect_case_params("parameter during a run");
     for (bit [7:0] address = REG_GRID; address <= REG_LOAD_TARGET; address++) begin
       reg_write(address, ~case_register(address));
     end
     reg_write(REG_CONTROL, 32'h1);
-    for (bit [7:0] address = REG_GRID; address <= REG_SEG_SHIFT; address++) begin
-      expect_reg(address, case_register(address) & field_mask(address), "parameter written during a run");
-    end
+    expect_case_params("parameter written during a run");
     expect_reg(REG_LOAD_TARGET, target_before, "LOAD_TARGET written during a run");
     expect_reg(REG_STATUS, STATUS_BUSY, "STATUS after a start during a run");
     expect_reg(REG_EDGES, 32'h0, "EDGES with the output held");
@@ -1822,9 +1765,7 @@ module exshaw_nlf_tb;
       end
     end
     for (int number = 0; edge_case_name(number) != ""; number++) begin
-      load_case(edge_case_name(number));
-      load_memories();
-      write_params();
+      prepare_case(edge_case_name(number));
       run_held_end();
     end
   endtask
