@@ -364,7 +364,9 @@ Floorplan
 ---------
 
 The die is 1.4 times as wide as it is high, sized for 54% utilization (cells,
-taps and macros over the core) at the first synthesis. The monitor keep-out
+taps and macros over the core) at synthesis. With the netlist of the RTL
+freeze this gives 181.494 x 129.600 um, and that outline is now fixed: the
+floorplan check fails on any other. The monitor keep-out
 is a square with a side of one fifth of the die height, centered at 55% of
 the width and 40% of the height. It has no rows, cells, taps or fill, and no
 wire of any net on M1 to M4. M5 to M7 and the M8/M9 straps may cross it.
@@ -431,3 +433,22 @@ survivors a cycle against one read a cycle. The masked center reads cost 27
 cycles and the FIFO stall is the only other loss. The walker must issue a
 group in at least 95% of the cycles from the first issue to the last while
 the output is never back-pressured.
+
+Sign-off and RTL freeze
+-----------------------
+
+The block is one level. Its flat timing, in func and shift at SS, TT and FF
+with parasitics extracted from the routed layout, is the level's own timing,
+and there is no partition below it whose views would have to be checked
+against it. The flow repairs setup at SS and hold at FF, and the sign-off
+command then times every mode at every corner.
+
+Synthesis keeps every RTL register as a flop of the same name. It runs
+without FSM recoding, and with don't-care optimization off, so that a flop
+whose input is constant is kept rather than replaced by its value. The final
+netlist can then be proved equal to the RTL register by register. This costs
+about 2,000 cells (53,348 against 51,341 at synthesis) and 124 flops.
+
+The RTL is frozen at commit 8b16902, the last change to ``rtl/``. A later
+RTL change needs a reason from a report, a review or a failing test, and is
+recorded with that reason.

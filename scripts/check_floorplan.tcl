@@ -58,6 +58,12 @@ set die_height [um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
 result [expr {abs($aspect - 1.4) <= 0.02}] outline [format "%.2f x %.2f um, aspect %.3f (1.4 wanted)" $die_width $die_height $aspect]
 
+# The outline was fixed at the RTL freeze
+set frozen_width 181.494
+set frozen_height 129.600
+result [expr {abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001}] outline/frozen \
+  [format "%.3f x %.3f um (%.3f x %.3f fixed)" $die_width $die_height $frozen_width $frozen_height]
+
 # Keep-out, recomputed from the die
 set side [expr {$die_height / 5.0}]
 set keepout_x0 [expr {[$die xMin] + round((0.55 * $die_width - $side / 2) * $dbu)}]
