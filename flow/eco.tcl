@@ -14,6 +14,9 @@ set_dont_use $dont_use
 unset_dont_use {*/HB*xp67_ASAP7_75t_*}
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
 
 # Extracted parasitics for each corner
 define_process_corner -ext_model_index 0 X

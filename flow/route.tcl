@@ -94,9 +94,11 @@ while {[check_antennas -report_file $reports/5_route_antennas.txt] > 0 && $anten
 }
 
 # The routed database is written before any report, so that a report
-# cannot lose two hours of routing
+# cannot lose two hours of routing. A few markers that the router cannot
+# clear are left to the sign-off routing check, which names them. Many
+# mean a route that did not converge, and the flow stops.
 set markers [drt::detailed_route_num_drvs]
-if {$markers > 0} {
+if {$markers > 50} {
   write_db $out/5_route_markers.odb
 } else {
   write_db $out/5_route.odb
@@ -113,12 +115,12 @@ foreach net [$block getNets] {
     set wire_length [expr {$wire_length + [$wire length]}]
   }
 }
-set channel [open $summary a]
-puts $channel "Detailed route markers: $markers"
-puts $channel [format "Wire length: %.0f um" [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
-close $channel
+set route_report [open $summary a]
+puts $route_report "Detailed route markers: $markers"
+puts $route_report [format "Wire length: %.0f um" [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
+close $route_report
 report_area_summary $summary
 
-if {$markers > 0} {
+if {$markers > 50} {
   error "detailed route ends with $markers markers, see $reports/5_route_drc.rpt"
 }

@@ -5,7 +5,8 @@ One row per run that decided something. Slack is at SS with OCV and the
 specification's uncertainty, on the stage's own parasitics (placement
 estimates with ideal clocks before the clock tree). It is in the func mode
 for r01 and r03, and in the flow's own mode, which leaves the scan inputs
-free, for r04. Hold is at FF.
+free, for r04 and r05. For r06 it is the sign-off command's figure in func
+mode with extracted parasitics. Hold is at FF.
 Area is the standard-cell area without taps and fill.
 
 .. list-table::
@@ -66,3 +67,14 @@ Area is the standard-cell area without taps and fill.
      - not run
      - 62,978
      - 8,209
+   * - `r05 <r05_hold_and_grid.rst>`_
+     - 2d20b40
+     - 2
+     - detailed route, stopped in pass 3 (607 markers)
+     - +9.5 (global route)
+     - 0
+     - +5.0
+     - 0
+     - 173 (probe on 4_cts, M7.W.2)
+     - 56,322
+     - 7,769
