@@ -69,7 +69,7 @@ database and the project's own checks.
 
 | Command | What it does |
 |---|---|
-| `make synth floorplan place cts route eco finish gds` | The flow, stage by stage, each stage redone only when its inputs change |
+| `make synth floorplan place cts route finish gds` | The flow, stage by stage, each stage redone only when its inputs change |
 | `make checks` | Floorplan and scan targets, scan shift, four-state simulation, Vt share, stall-loop path |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
