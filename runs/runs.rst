@@ -78,3 +78,14 @@ Area is the standard-cell area without taps and fill.
      - 173 (probe on 4_cts, M7.W.2)
      - 56,322
      - 7,769
+   * - `r06 <r06_first_full_pass.rst>`_
+     - e364aee
+     - 2
+     - GDS and the whole sign-off run (26 passed, routing and slack failed)
+     - +34.2
+     - 0
+     - -3.2 (func), -46.3 (shift, SS)
+     - 0
+     - 0 (deck), 2 router markers
+     - 55,610
+     - 7,927

@@ -106,24 +106,29 @@ foreach layer_name {M1 M2 M3 M4} {
 # Wires below M5 inside it, for a routed database
 set wires_inside 0
 set signal_above 0
-set signal_top ""
+set path_iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
   set supply [$net isSpecial]
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    set layer [$shape getTechLayer]
-    set level [$layer getRoutingLevel]
-    if {$level <= 4 && [overlap {*}$keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] > 0} {
-      incr wires_inside
-    }
-    if {!$supply && $level > 7} {
-      incr signal_above
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set level [[$shape getTechLayer] getRoutingLevel]
+      if {$level <= 4 && [overlap {*}$keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] > 0} {
+        incr wires_inside
+      }
+      if {!$supply && $level > 7} {
+        incr signal_above
+      }
     }
   }
 }

@@ -14,43 +14,56 @@ The block is a flat ASAP7 hard macro, `exshaw_nlf`, with six SRAM macros
 lanes. The specification is [doc/plan.rst](doc/plan.rst) and the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Placed layout](runs/r03_place.png)
+![Routed layout](runs/r06_final.png)
 
-The picture shows the placed block (run r03): the four position banks in the
-west bay, the cell table at the north edge, the interpolation table in the
-north-east corner and the monitor keep-out just right of center.
+The picture shows the finished block of run r06: the four position banks in
+the west bay, the cell table at the north edge, the interpolation table in
+the north-east corner and the monitor keep-out just right of center.
 
 ## Targets and results
 
-The layout figures come from the flow at commit 8b7b7cb, whose RTL is that
-of cbab173, and the bench and mutant figures from commit 8b16902. The block
-is **not signed off**: no whole sign-off run has been made yet.
+The layout and sign-off figures come from run r06, whose flow is that of
+commit e364aee and whose RTL is that of 8b16902, with one whole run of
+`signoff run signoff/exshaw_nlf.toml`. The block is **not signed off**: that
+run ended SIGNOFF FAIL, with 26 checks passed and two failed (routing and
+slack). Both failures are in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func mode | 941 ps at SS with OCV, 28 ps uncertainty | +9.1 ps at global route in the flow's own mode, which leaves the scan inputs free (propagated clocks, global-route parasitics); +74.5 ps in func after placement | r04, r03 |
-| Hold | at FF, 8 ps uncertainty | +4.8 ps at global route, after 7,695 hold buffers | r04 |
-| Sustained workload | issue in at least 95% of cycles | 99.9% (water box, 450 atoms, RTL bench) | bench `test=workload` |
-| Size | about 50,000 placed cells | 51,404 after placement, 62,978 after the clock tree and hold repair | r03, r04 |
-| Outline | 1.4:1, 54% at synthesis | 180.04 x 128.52 um, 53.9% after placement | r03 |
-| Keep-out | no cells, no wires below M5 | 0 cells, M1 to M4 blocked | r03 |
-| Vt mix | SLVT at most 28% of cells | 0% | r03 |
-| Stall loop | one cycle, no exception | 369.3 ps worst slack after the clock tree (SS, OCV, placement estimates) | r04, scripts/loop_report.tcl |
-| IR drop | 3% per rail | 18.8% VDD, 16.2% VSS in the flow's own estimate at default activity; not signed off | r04 |
-| DRC, LVS | kit deck clean | not run | |
+| Clock, func mode | 941 ps at SS with OCV, 28 ps uncertainty | setup +34.2 ps at SS, +204.3 at TT, +267.2 at FF | r06, signoff slack |
+| Hold, func mode | every corner, 8 ps uncertainty | +13.4 ps at SS, +10.7 at TT, **-3.2 ps at FF** (7 endpoints) | r06, signoff slack |
+| Shift mode | 10 ns, every corner | setup met; **hold -46.3 ps at SS** on scan_in to the first flop (5 endpoints) | r06, signoff slack |
+| Sustained workload | issue in at least 95% of cycles | 99.9% (water box, 450 atoms, RTL bench) | r06, signoff bench |
+| Size | about 50,000 placed cells | 55,610 placed cells, 53,342 at synthesis | r06 |
+| Outline | 1.4:1, 54% at synthesis, fixed at RTL freeze | 181.494 x 129.600 um, 55.7% utilization | r06 |
+| Keep-out | no cells, no wires below M5 | 0 cells, 0 wire shapes below M5 | r06, check_floorplan |
+| Vt mix | SLVT at most 28% of cells | 0.3% | r06, vt_share |
+| Stall loop | one cycle, no exception | 223.2 ps worst slack (SS, OCV, extracted) | r06, loop_report |
+| IR drop | 3% per rail | 0.76% VDD, 0.68% VSS at 42.61 mW (workload, TT) | r06, signoff ir |
+| DRC | kit deck clean | clean on the deck's 50 sampled windows | r06, signoff drc |
+| LVS | pins and ports on their nets | clean, SRAMs as black boxes | r06, signoff lvs |
+| Routing | no router marker | **2 M4 spacing markers** at the stacked banks' seams | r06, signoff routing |
 
 ## Closed and open
 
 Closed: the specification, reference model and test cases; the whole RTL at
 full size; the testbench (nine runs, every edge compared with the model);
 coverage (99.6% of lines, 99.2% of branches) and mutants (29 of 30 and 19 of
-20 caught); the flow through placement with the floorplan, pins, power grid
-and scan chains; the clock tree and global route with setup and hold met;
-the project's own checks.
+20 caught), both in CI; the flow from RTL to GDS with floorplan, pins, power
+grid, scan chains, clock tree, routing and fill; one whole sign-off run in
+both modes with a figure for every check; the project's own checks on the
+routed database; the RTL freeze.
 
-Open: detailed routing, GDS and the whole sign-off run; the hold buffers on
-scan links and SRAM inputs; the power grid's IR drop; the rows in [signoff/pending](signoff/pending). The RTL is
-not frozen yet.
+The RTL is frozen at commit 8b16902, the last change to `rtl/`, and the
+outline with it. A later RTL change needs a reason from a report, a review
+or a failing test. The block is one level, so its flat timing is the level's
+own timing.
+
+Open, each a row in [signoff/pending](signoff/pending): hold at FF in func
+mode and on the scan inputs in shift mode, the two router markers at the
+bank seams, the placed-cell count above the estimate, and an ECO stage for
+the routed database. The fixes for the first three are described in the
+run record of r06 and have not been run yet.
 
 ## Tools
 
@@ -70,9 +83,15 @@ database and the project's own checks.
 | Command | What it does |
 |---|---|
 | `make synth floorplan place cts route finish gds` | The flow, stage by stage, each stage redone only when its inputs change |
+| `make signoff` | The flow to GDS and the hand-off views, then the sign-off command and the project's own checks on the routed database |
 | `make checks` | Floorplan and scan targets, scan shift, four-state simulation, Vt share, stall-loop path |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
-`build/` holds every database and report. Runs are recorded in
-[runs/runs.rst](runs/runs.rst).
+`build/` holds every database and report. Stages run at 8 threads, and the
+thread count is part of each stage's input hash, so another `THREADS` value
+rebuilds every stage. `make checks CHECK_ODB=build/exshaw_nlf/6_final.odb
+CHECK_SPEF=build/exshaw_nlf/6_final.spef` runs the own checks on the routed
+database. Runs are recorded in [runs/runs.rst](runs/runs.rst), and the
+figures of the last whole sign-off run in [runs/signoff.csv](runs/signoff.csv),
+which `signoff run --record` writes.
