@@ -89,7 +89,7 @@ set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$register_clock -max 3000 [get_ports {scan_out[7]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[7]}]
 
-if {!$shift} {
+if {$mode eq "func"} {
   # Scan inputs reach only the flops' scan inputs, which are deselected
   # outside shift
   set_false_path -from [get_ports {scan_in[*]}]
@@ -97,6 +97,12 @@ if {!$shift} {
   # Scan outputs carry the last flop of each chain, which means nothing
   # outside shift
   set_false_path -to [get_ports {scan_out[*]}]
+} elseif {$mode eq "flow"} {
+  # The flow times everything at the func period, where the 3 ns shift
+  # budgets of the scan ports cannot be met. Only their setup is left out,
+  # so that hold repair still sees the path from scan_in to the first flop.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # Clock crossings. The register port's request and acknowledge pass

@@ -372,7 +372,9 @@ the width and 40% of the height. It has no rows, cells, taps or fill, and no
 wire of any net on M1 to M4. M5 to M7 and the M8/M9 straps may cross it.
 
 Data runs west to east. The four banks form a bay at the west edge, two
-columns of two, flush with the south edge. The outer column is mirrored so
+columns of two, flush with the south edge. The upper bank of each column
+stands 0.48 um above the lower one, because the lowest pin of a bank is
+48 nm above its edge and may not abut the M4 obstruction of another. The outer column is mirrored so
 that its M4 pins face east, and the inner column faces west, with a channel
 of about 21 um between them for the bank address logic, read registers and
 rotator. The cell table stands at the north edge just east of the bay, pins

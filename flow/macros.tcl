@@ -39,12 +39,18 @@ lassign [instances_of fakeram_256x64] bank0 bank1 bank2 bank3
 set outer_x $core_x0
 set inner_x [expr {$core_x0 + $bank_width + $bank_channel}]
 set bay_y [track_y $core_y0 up]
+
+# The upper bank of each column stands 0.48 um above the lower one. Its
+# lowest pin is 48 nm above its edge, too close to the lower bank's M4
+# obstruction if the two abut. The taps' 2 um halo keeps rows out of the gap.
+set bank_gap 0.480
+set upper_y [expr {$bay_y + $bank_height + $bank_gap}]
 place_macro -macro_name $bank0 -location [list $outer_x $bay_y] -orientation MY
-place_macro -macro_name $bank1 -location [list $outer_x [expr {$bay_y + $bank_height}]] -orientation MY
+place_macro -macro_name $bank1 -location [list $outer_x $upper_y] -orientation MY
 place_macro -macro_name $bank2 -location [list $inner_x $bay_y] -orientation R0
-place_macro -macro_name $bank3 -location [list $inner_x [expr {$bay_y + $bank_height}]] -orientation R0
+place_macro -macro_name $bank3 -location [list $inner_x $upper_y] -orientation R0
 set bay_east [expr {$inner_x + $bank_width}]
-set bay_north [expr {$bay_y + 2 * $bank_height}]
+set bay_north [expr {$upper_y + $bank_height}]
 
 # Cell table at the north edge, 14 um east of the bay so the rows between
 # get taps, pins facing west to the walker

@@ -38,10 +38,18 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_slack_summary $summary "Global route, before repair"
 set_placement_padding -global -left 1 -right 1
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Routing the repaired nets again took hold at FF from the 10 ps margin to
+# -6.9 ps in run r06, so hold is repaired once more on the new routes
+estimate_parasitics -global_routing
 global_route -start_incremental
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 global_connect

@@ -319,9 +319,12 @@ set bay_problems {}
 foreach inst $banks {
   set box [$inst getBBox]
   set south [expr {[$box yMin] - [$core yMin] <= $near}]
+  # An upper bank stands a small gap above the lower one, because its
+  # lowest pin may not abut the lower bank's obstruction
   set on_top 0
   foreach other $banks {
-    if {[[$other getBBox] yMax] == [$box yMin] && [[$other getBBox] xMin] == [$box xMin]} {
+    set gap [expr {[$box yMin] - [[$other getBBox] yMax]}]
+    if {$gap >= round(0.2 * $dbu) && $gap <= round(1.0 * $dbu) && [[$other getBBox] xMin] == [$box xMin]} {
       set on_top 1
     }
   }
