@@ -5,8 +5,8 @@ One row per run that decided something. Slack is at SS with OCV and the
 specification's uncertainty, on the stage's own parasitics (placement
 estimates with ideal clocks before the clock tree). It is in the func mode
 for r01 and r03, and in the flow's own mode, which leaves the scan inputs
-free, for r04 and r05. For r06 it is the sign-off command's figure in func
-mode with extracted parasitics. Hold is at FF.
+free, for r04 and r05. For r06 and r07 it is the sign-off command's figure
+in func mode with extracted parasitics. Hold is at FF.
 Area is the standard-cell area without taps and fill.
 
 .. list-table::
@@ -89,3 +89,14 @@ Area is the standard-cell area without taps and fill.
      - 0 (deck), 2 router markers
      - 55,610
      - 7,927
+   * - `r07 <r07_hold_and_seams.rst>`_
+     - e54f14c
+     - 2
+     - GDS and the whole sign-off run (26 passed, routing and slack failed by one item each)
+     - +23.2
+     - 0
+     - -0.7 (SS, one input path), +2.3 (FF)
+     - 0
+     - 0 (deck), 1 router marker
+     - 55,676
+     - 7,934

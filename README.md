@@ -14,35 +14,36 @@ The block is a flat ASAP7 hard macro, `exshaw_nlf`, with six SRAM macros
 lanes. The specification is [doc/plan.rst](doc/plan.rst) and the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout](runs/r06_final.png)
+![Routed layout](runs/r07_final.png)
 
-The picture shows the finished block of run r06: the four position banks in
+The picture shows the finished block of run r07: the four position banks in
 the west bay, the cell table at the north edge, the interpolation table in
 the north-east corner and the monitor keep-out just right of center.
 
 ## Targets and results
 
-The layout and sign-off figures come from run r06, whose flow is that of
-commit e364aee and whose RTL is that of 8b16902, with one whole run of
+The layout and sign-off figures come from run r07, whose flow is that of
+commit e54f14c and whose RTL is that of 8b16902, with one whole run of
 `signoff run signoff/exshaw_nlf.toml`. The block is **not signed off**: that
-run ended SIGNOFF FAIL, with 26 checks passed and two failed (routing and
-slack). Both failures are in [signoff/pending](signoff/pending).
+run ended SIGNOFF FAIL, with 26 checks passed and two failed by one item
+each (a 0.7 ps hold miss and one router marker). Both are in
+[signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func mode | 941 ps at SS with OCV, 28 ps uncertainty | setup +34.2 ps at SS, +204.3 at TT, +267.2 at FF | r06, signoff slack |
-| Hold, func mode | every corner, 8 ps uncertainty | +13.4 ps at SS, +10.7 at TT, **-3.2 ps at FF** (7 endpoints) | r06, signoff slack |
-| Shift mode | 10 ns, every corner | setup met; **hold -46.3 ps at SS** on scan_in to the first flop (5 endpoints) | r06, signoff slack |
-| Sustained workload | issue in at least 95% of cycles | 99.9% (water box, 450 atoms, RTL bench) | r06, signoff bench |
-| Size | about 50,000 placed cells | 55,610 placed cells, 53,342 at synthesis | r06 |
-| Outline | 1.4:1, 54% at synthesis, fixed at RTL freeze | 181.494 x 129.600 um, 55.7% utilization | r06 |
-| Keep-out | no cells, no wires below M5 | 0 cells, 0 wire shapes below M5 | r06, check_floorplan |
-| Vt mix | SLVT at most 28% of cells | 0.3% | r06, vt_share |
-| Stall loop | one cycle, no exception | 223.2 ps worst slack (SS, OCV, extracted) | r06, loop_report |
-| IR drop | 3% per rail | 0.76% VDD, 0.68% VSS at 42.61 mW (workload, TT) | r06, signoff ir |
-| DRC | kit deck clean | clean on the deck's 50 sampled windows | r06, signoff drc |
-| LVS | pins and ports on their nets | clean, SRAMs as black boxes | r06, signoff lvs |
-| Routing | no router marker | **2 M4 spacing markers** at the stacked banks' seams | r06, signoff routing |
+| Clock, func mode | 941 ps at SS with OCV, 28 ps uncertainty | setup +23.2 ps at SS, +200.5 at TT, +260.1 at FF | r07, signoff slack |
+| Hold, func mode | every corner, 8 ps uncertainty | **-0.7 ps at SS** (1 endpoint, edge_i_ready to basis_stall_reg), +4.6 at TT, +2.3 at FF | r07, signoff slack |
+| Shift mode | 10 ns, every corner | setup met; hold as in func (**-0.7 ps at SS**, the same path) | r07, signoff slack |
+| Sustained workload | issue in at least 95% of cycles | 99.9% (water box, 450 atoms, RTL bench) | r07, signoff bench |
+| Size | about 50,000 placed cells | 55,676 placed cells, 53,342 at synthesis | r07 |
+| Outline | 1.4:1, 54% at synthesis, fixed at RTL freeze | 181.494 x 129.600 um, 55.7% utilization | r07 |
+| Keep-out | no cells, no wires below M5 | 0 cells, 0 wire shapes below M5 | r07, check_floorplan |
+| Vt mix | SLVT at most 28% of cells | 0.3% | r07, vt_share |
+| Stall loop | one cycle, no exception | 217.3 ps worst slack (SS, OCV, extracted) | r07, loop_report |
+| IR drop | 3% per rail | 0.88% VDD, 0.70% VSS at 42.71 mW (workload, TT) | r07, signoff ir |
+| DRC | kit deck clean | clean on the deck's 50 sampled windows | r07, signoff drc |
+| LVS | pins and ports on their nets | clean, SRAMs as black boxes | r07, signoff lvs |
+| Routing | no router marker | **1 M3 corner-spacing marker** found by the sign-off checker | r07, signoff routing |
 
 ## Closed and open
 
@@ -50,20 +51,19 @@ Closed: the specification, reference model and test cases; the whole RTL at
 full size; the testbench (nine runs, every edge compared with the model);
 coverage (99.6% of lines, 99.2% of branches) and mutants (29 of 30 and 19 of
 20 caught), both in CI; the flow from RTL to GDS with floorplan, pins, power
-grid, scan chains, clock tree, routing and fill; one whole sign-off run in
-both modes with a figure for every check; the project's own checks on the
-routed database; the RTL freeze.
+grid, scan chains, clock tree, routing and fill; whole sign-off runs in both
+modes with a figure for every check (r06 and r07); the project's own checks
+on the routed database; the RTL freeze.
 
 The RTL is frozen at commit 8b16902, the last change to `rtl/`, and the
 outline with it. A later RTL change needs a reason from a report, a review
 or a failing test. The block is one level, so its flat timing is the level's
 own timing.
 
-Open, each a row in [signoff/pending](signoff/pending): hold at FF in func
-mode and on the scan inputs in shift mode, the two router markers at the
-bank seams, the placed-cell count above the estimate, and an ECO stage for
-the routed database. The fixes for the first three are described in the
-run record of r06 and have not been run yet.
+Open, each a row in [signoff/pending](signoff/pending): the 0.7 ps hold miss
+at SS and the one router marker, both waiting for an ECO stage on the routed
+database, which does not work yet; and the placed-cell count above the
+estimate.
 
 ## Tools
 
