@@ -74,3 +74,8 @@ fakeram7_256x32 = 0.6
 [[goal]]
 figure = "bench_issue_pct"
 min = 95
+
+# Fixed outline at RTL freeze: 1.4:1, 54% utilization at synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 23521.7
