@@ -177,15 +177,24 @@ check_floorplan_fails: | $(LIBS)
 	fi
 
 # Continuous integration: sign-off of the sources, the flow through
-# placement, early sign-off on the placed database and the own checks
+# placement, early sign-off on the placed database and the own checks.
+# The sources' checks and the flow share no files, so the two halves run
+# side by side, with the simulations on the cores that the flow leaves.
 CI_OUT := $(BUILD_DIR)/signoff/ci
+CI_JOBS ?= 6
+.PHONY: ci_sources ci_layout
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)
+	$(MAKE) -j 2 -O ci_sources ci_layout
+	@echo "ci: 10 passed, 0 failed"
+
+ci_sources:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)
 	$(MAKE) model_test
+
+ci_layout:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check_floorplan check_floorplan_fails vt_share loop_report fourstate scan_shift
-	@echo "ci: 10 passed, 0 failed"
 
 clean:
 	rm -rf $(OUT)
