@@ -106,8 +106,137 @@ foreach iterm $sram_clock_pins {
   incr sram_index
 }
 
+# The builder moves clock gates and leaves them and its buffers on top of
+# other cells. Legalizing them afterwards shifted whole branches by up to
+# 12 ps at SS, so the tree is legalized before it is measured.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# Tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set channel [open $summary a]
+puts $channel "Tree as built"
+close $channel
+report_clock_summary $summary
+
+# Gated branches against the latest one. The builder evens out the
+# clock-gate branches in whole delay stages from its own estimate, which
+# leaves whole branches 30 to 55 ps apart at SS though each is even within
+# itself. An early branch gets a BUFx4 in front of its gate (about 23 ps)
+# until it lies within half of that of the latest branch. Nothing is taken
+# out, so the latest branch sets the mean.
+proc clock_gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc register_clock_pins {key} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set groups {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set time [expr {[dict get $corners slow] * 1e12}]
+    if {$key eq "gate"} {
+      dict lappend groups [clock_gate_above $iterm] [list $iterm $time]
+    } else {
+      dict lappend groups [$iterm getNet] [list $iterm $time]
+    }
+  }
+  return $groups
+}
+
+proc mean_arrival {sinks} {
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [lindex $sink 1]}]
+  }
+  return [expr {$total / [llength $sinks]}]
+}
+
+proc trim_buffer {load_pins cell iterm} {
+  global block trim_index
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -load_pins $load_pins -buffer_cell $cell \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_trim_$trim_index -net_name clknet_trim_$trim_index
+  incr trim_index
+}
+
+set trim_index 0
+set half_stage 12.0
+set target 0.0
+dict for {gate sinks} [register_clock_pins gate] {
+  set target [expr {max($target, [mean_arrival $sinks])}]
+}
+if {$target == 0.0} {
+  error "no register clock arrivals of clk to balance against"
+}
+puts [format "clk branch target %.1f ps" $target]
+
+for {set round 0} {$round < 3} {incr round} {
+  set early 0
+  dict for {gate sinks} [register_clock_pins gate] {
+    if {$gate ne "" && [mean_arrival $sinks] < $target - $half_stage} {
+      trim_buffer [list [$gate getName]/CLK] BUFx4_ASAP7_75t_L [$gate findITerm CLK]
+      incr early
+    }
+  }
+  puts "clk branch round $round: $early gates delayed"
+  if {$early == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Early leaves, such as a register left on a net of an upper level, get
+# a copy of their driver in front of their registers
+for {set round 0} {$round < 4} {incr round} {
+  set early 0
+  dict for {net sinks} [register_clock_pins net] {
+    if {[mean_arrival $sinks] >= $target - $half_stage} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $cell]} {
+      set cell BUFx8_ASAP7_75t_L
+    }
+    set load_pins {}
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      lappend load_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    trim_buffer $load_pins $cell $driver
+    incr early
+  }
+  puts "clk leaf round $round: $early leaf nets delayed"
+  if {$early == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Port budgets now count from the registers' mean arrival, so the
-# constraints are read again with the tree in place
+# constraints are read again once the tree is trimmed
 set ::clock_tree_built 1
 read_sdc constraints/exshaw_nlf.sdc
 estimate_parasitics -placement
@@ -118,7 +247,6 @@ report_clock_summary $summary
 # Setup at the slow corner, then hold at the fast corner for both clocks.
 # The SRAM inputs need about 50 ps of hold at every corner, which the HB
 # delay cells give in fewer cells than plain buffers.
-set_placement_padding -global -left 1 -right 1
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10
 
