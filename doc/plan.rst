@@ -436,6 +436,80 @@ cycles and the FIFO stall is the only other loss. The walker must issue a
 group in at least 95% of the cycles from the first issue to the last while
 the output is never back-pressured.
 
+Repair margins. The flow repairs timing on its own parasitics and sign-off
+times the layout again, so each repair keeps a margin for the difference.
+We measured that difference on the finished block of run r07. The flow's
+extraction and the sign-off extraction are one tool with one rules file and
+the same via resistances on the signal layers, and their SPEF files differ
+only in the date line. Both read the same constraints with the same 5%
+derate. On every register-to-register endpoint the flow's final timing and
+sign-off agreed exactly, at SS and at FF, so neither extraction nor OCV needs
+a margin. Two other effects do.
+
+The first is the port reference. Port budgets count from the register whose
+clock arrives nearest the mean, and that register is picked when the
+constraints are read. The finish stage reads them before any parasitics, so
+it picked ``pack_entry[116]_reg`` where sign-off picks
+``edge_o_data[186]_reg``, whose clock comes 6.3 ps earlier at SS. Every
+input port's hold check therefore read 6.3 ps better at SS and 4.6 ps better
+at FF than at sign-off, and the output ports' setup 6.3 ps and 5.1 ps
+better. That is the whole step from the flow's +5.7 ps to the -0.7 ps of
+sign-off on ``edge_i_ready`` to ``basis_stall_reg``. With the parasitics
+read before the constraints, the flow came within 0.4 ps of sign-off on hold
+and 1.0 ps on setup.
+
+The second is the step from global-route parasitics to extracted ones. The
+global-route estimate carries more capacitance than extraction (29.0 fF
+against 18.6 fF of load on the buffer behind ``edge_i_ready``, for example),
+so clocks and data both arrive late. On a register path much of that
+cancels, but an input port is launched from the reference register on
+another branch of the tree. On ``edge_i_ready`` to ``basis_stall_reg`` at SS
+the reference's early latency fell from 370.1 ps to 331.1 ps and the hold
+slack from 24.9 ps to 5.7 ps. Setup gained on every endpoint that ended
+within 100 ps of its limit.
+
+====================================  ==========  ==========  ===========
+Change from flow to sign-off (ps)     Hold, SS    Hold, FF    Setup, SS
+====================================  ==========  ==========  ===========
+Extraction, libraries and derates     0.0         0.0         0.0
+Reference picked before parasitics    -6.3        -4.6        -6.3
+Reference picked after parasitics     -0.4        -0.4        -1.0
+Global route, register paths, 0.1%    -9.6        -11.6       +5.4
+Global route, register paths, worst   -9.6        -16.1       +5.4
+Global route, ``edge_i_ready`` path   -19.2       -13.8       n/a
+====================================  ==========  ==========  ===========
+
+The global-route rows take register endpoints with a global-route hold
+slack below 40 ps at SS or 30 ps at FF, and every endpoint that ended within
+100 ps of its setup limit. The 0.1% row is the loss that one endpoint in a
+thousand exceeds. These rows come from a fresh global route of the r07
+global-route database with the route stage's layer settings. Its worst hold
+at FF read 4.8 ps lower, and its worst setup at SS 9.6 ps lower, than on the
+stage's own incremental routes.
+
+The margins below cover the worst figures of each column, except the single
+worst register path at FF, which is left to the ECO stage. Raising the hold
+margin at global route costs hold buffers quickly. On that route of the
+repaired r07 database, 35 endpoints at FF lay below 10 ps, 278 below 12 ps,
+1,175 below 15 ps and 8,469 below 25 ps. Input ports get a margin of
+their own because their global-route loss and the reference add up.
+
+==============================  =============  ===========  ============
+Repair                          Setup margin   Hold margin  Hold margin,
+                                                            input ports
+==============================  =============  ===========  ============
+Global route                    10 ps          12 ps        30 ps
+ECO on extracted parasitics     3 ps           3 ps         3 ps
+==============================  =============  ===========  ============
+
+At global route the input ports need 19.2 ps for the step to extracted
+parasitics and 6.3 ps for the reference, and register paths need 11.6 ps.
+Setup keeps its 10 ps although no path near its limit lost any, because the
+route stage's own routes were not the ones we measured. An ECO stage that
+reads the extracted parasitics before the constraints sees the sign-off
+figures within 1.0 ps. Its 3 ps also cover the new wires of the repaired
+nets, which could not be measured without a working ECO stage.
+
 Sign-off and RTL freeze
 -----------------------
 
