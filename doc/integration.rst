@@ -1,0 +1,580 @@
+Exshaw-NLF integration notes
+============================
+
+The chip carries four instances of the hard macro ``exshaw_nlf``, one for
+each message-passing engine. Each instance takes atom positions and tables
+from the DMA fabric on its west edge and sends edge records to its engine
+on its east edge. The register port, both clocks and both resets enter on
+the north edge, and the scan ports sit on the south edge. The function,
+number formats and edge record are in the Exshaw-NLF specification, and the
+ports, registers and protocols in the Exshaw-NLF interface specification.
+
+Every figure below names the run that made it, at present run r07 (flow of
+commit e54f14c, RTL of 8b16902). Run r07 is not signed off. Its sign-off run
+failed two items by a small margin, a hold miss of 0.7 ps at SS on
+``edge_i_ready`` and one M3 corner-spacing marker, and neither has been
+repaired yet. The SRAM views are typical only, so every figure that rests on
+them is an estimate and is marked as such.
+
+Outline and placement
+---------------------
+
+The outline is a rectangle with its origin at the south-west corner. It has
+been fixed since the RTL freeze.
+
+=======================  ===================================  ====
+Figure                   Value                                Run
+=======================  ===================================  ====
+Outline                  181.494 x 129.600 um                 r07
+Core                     1.080 to 180.414 um by 1.080 to      r07
+                         128.520 um
+Area                     23,521.6 um^2                        r07
+Placed cells             55,676 and six SRAM macros           r07
+Utilization              55.7%                                r07
+=======================  ===================================  ====
+
+Every instance should be placed in R0. MY would put the load port on the
+east and the edge port on the west. MX would move the register port and
+clocks to the south edge and reverse the order of every west and east pin.
+
+Every signal pin lies on a track of its layer, with the platform's track
+offsets counted from the block's origin (0.012 um on M4 and M5, 0.016 um on
+M6 and M7). An origin on a multiple of 0.192 um on both axes, the least
+common multiple of the 0.048 and 0.064 um pitches, therefore keeps every
+pin on a track of a top level that uses the same offsets. For example:
+
+.. code-block:: tcl
+
+   # Four instances in R0, origins on the 0.192 um grid
+   place_macro -macro_name u_nlf_0 -location {19.200 19.200} -orientation R0
+   place_macro -macro_name u_nlf_1 -location {249.600 19.200} -orientation R0
+   place_macro -macro_name u_nlf_2 -location {19.200 172.800} -orientation R0
+   place_macro -macro_name u_nlf_3 -location {249.600 172.800} -orientation R0
+
+On a trial top level of 480 x 320 um in OpenROAD, with the abstract of run
+r07, these lines placed the four instances as written.
+
+Pins
+----
+
+The pins are spread evenly over a span on each edge, in the order of the
+committed pin-order files, and alternate between two layers starting with
+the lower one. Every pin shape reaches 0.240 um into the outline from the
+edge. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7.
+
+.. list-table:: Pins by edge (run r07)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span (um)
+     - Pitch (um)
+     - Order file
+   * - West
+     - Load port
+     - 66
+     - M4, M6
+     - y 87.900 to 126.224
+     - 0.590 (0.548 to 0.628)
+     - |pins_west|
+   * - East
+     - Edge port
+     - 247
+     - M4, M6
+     - y 3.228 to 79.548
+     - 0.310 (0.260 to 0.364)
+     - |pins_east|
+   * - North
+     - Register port, clocks, resets
+     - 79
+     - M5, M7
+     - x 3.468 to 67.116
+     - 0.816 (0.796 to 0.836)
+     - |pins_north|
+   * - South
+     - Scan
+     - 18
+     - M5, M7
+     - x 60.876 to 175.056
+     - 6.716 (6.668 to 6.732)
+     - |pins_south|
+
+The pitch is the span that the pin script gives the edge divided by its pin
+count. Each
+pin is centered on the nearest track of its layer, so the distance between
+neighbors varies within the range in parentheses. On one layer the pins are
+twice the pitch apart. The spans, layers and spacings were measured on the
+routed database of run r07.
+
+The order files list one port bit a line. On the west and east edges the
+order runs from south to north, and on the north and south edges from west
+to east. The first pin of each file is on the lower layer (M4 or M5). The
+west edge starts with ``load_o_ready`` and ``load_i_valid``, followed by
+``load_i_data[0]`` to ``load_i_data[63]``. The east edge starts with
+``edge_i_ready`` and ``edge_o_valid``, followed by ``edge_o_data[0]`` to
+``edge_o_data[244]``. The DMA fabric and the engine should take their pins
+in the same order, so that the wires between them run straight. The flow
+places the pins from these files, and the floorplan check fails on any other
+order.
+
+A few pins that the top level routes on its own:
+
+===========  =====  =====  =================
+Port         Edge   Layer  Center (um)
+===========  =====  =====  =================
+reg_rst_n    North  M5     x 3.468
+reg_clk      North  M7     x 4.304
+rst_n        North  M7     x 66.320
+clk          North  M5     x 67.116
+scan_en      South  M5     x 60.876
+scan_mode    South  M7     x 67.600
+===========  =====  =====  =================
+
+Power
+-----
+
+The block's supply pins are its M9 straps, which run north to south over
+the whole core. A VSS strap and a VDD strap form a pair every 10.8 um, and
+the last VSS strap has no VDD partner. No signal of the block goes above M7,
+and the block has no M8 straps.
+
+====  ======  ======================  =====  =====  =======================
+Net   Straps  First strap, x (um)     Pitch  Width  Extent, y (um)
+====  ======  ======================  =====  =====  =======================
+VSS   17      6.180 to 6.780          10.8   0.600  1.071 to 128.529
+VDD   16      7.380 to 7.980          10.8   0.600  1.071 to 128.529
+====  ======  ======================  =====  =====  =======================
+
+The abstract covers M1 to M9 over the whole outline, so the top level
+cannot run its own M9 across the block. It lands on the straps from above,
+with horizontal straps on the Pad layer and V9 vias. It must reach every
+strap of both nets, because the block's IR-drop figure takes all 33 straps
+as ideal supplies. The drop along the straps from the top level's vias is
+therefore part of the top level's share. For example, with OpenROAD's grid
+generator:
+
+.. code-block:: tcl
+
+   # Pad straps over the chip, joined to each instance's M9 straps
+   add_pdn_stripe -grid top -layer Pad -width 2.0 -spacing 2.0 -pitch 20.0 -offset 5.0
+   define_pdn_grid -name nlf -macro -cells exshaw_nlf -voltage_domains CORE
+   add_pdn_connect -grid nlf -layers {M9 Pad}
+
+On the trial top level above, these lines put 96 V9 via arrays on the VDD
+straps of each instance and about 110 on its VSS straps. The widths and
+pitch of the Pad straps are the top level's choice.
+
+The static IR drop inside the block is within the specification's 3% per
+rail with most of it to spare. In a hierarchy the drops add, so the chip's
+grid down to the M9 straps may use only what the chip's budget leaves after
+the block's share.
+
+.. list-table:: Power and IR drop of one instance (run r07, estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the sustained workload, TT
+     - 42.71 mW, of which 26.62 mW in the SRAMs
+   * - IR drop, VDD
+     - 0.88% (6.19 mV of 0.70 V), worst at (66.474, 109.890) um
+   * - IR drop, VSS
+     - 0.70% (4.88 mV), worst at (66.960, 112.860) um
+   * - Limit per rail
+     - 3%
+
+The SRAM power is the specification's 1.5 mW for each bank, 2.0 mW for the
+interpolation table and 0.6 mW for the cell table, so both power and IR
+drop are estimates. Four instances draw about 171 mW on this workload.
+
+Monitor keep-out
+----------------
+
+The chip's thermal and process monitor sits in a square inside each
+instance, a fifth of the outline height on a side, centered 55% across and
+40% up. Inside it the block has no rows, cells, taps or fill, and no wire of
+any net on M1 to M4. The block's signal wires on M5 to M7, its M5 and M6
+power mesh and its M9 straps may cross the square.
+
+.. list-table:: Keep-out (run r07, um from the block's origin)
+   :header-rows: 1
+
+   * - Item
+     - x
+     - y
+   * - Monitor square, side 25.92
+     - 86.862 to 112.782
+     - 38.880 to 64.800
+   * - No rows or cells
+     - 86.832 to 112.806
+     - 38.610 to 65.070
+   * - No wires on M1 to M4
+     - 86.862 to 112.782
+     - 38.646 to 65.034
+
+The top level may place the monitor in the square and wire it there on M1
+to M4. It may route nothing else over the block. Note that the abstract of
+run r07 covers M1 to M9 over the whole outline, the square included, so it
+does not yet show this opening. The hand-off abstract |lef| must leave the
+square open on M1 to M4 before the monitor can be placed against it.
+
+Clocks
+------
+
+.. list-table:: Clocks (constraints)
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - func
+     - shift
+     - Uncertainty
+   * - clk
+     - North edge, M5
+     - 941 ps
+     - 10 ns
+     - 28 ps setup, 8 ps hold
+   * - reg_clk
+     - North edge, M7
+     - 4.0 ns (250 MHz)
+     - 10 ns
+     - 120 ps setup, 8 ps hold
+
+The two clocks are asynchronous to each other. Inside the block the register
+port crosses between them through two-flop synchronizers, so the top level
+needs no phase relation between them and times no path between them.
+
+The clock tree starts at each clock pin. The table gives the insertion delay
+of the rising edge to the register and SRAM clock pins. The earliest and
+latest pins were measured with OpenSTA on the routed database, the sign-off
+parasitics of the corner and the func constraints, including their 5% OCV
+derate. The mean is the sign-off command's, the midway latency averaged over
+the registers, and it is the reference of the port budgets below.
+
+.. list-table:: Clock insertion delay (run r07, ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - Liberty min / max
+   * - clk
+     - SS
+     - 275.8
+     - 352.2
+     - 425.0 (bank 0 clock pin, estimate)
+     - 226.4 / 336.3
+   * - clk
+     - FF
+     - 161.8
+     - 206.6
+     - 256.2
+     - 147.0 / 219.2
+   * - reg_clk
+     - SS
+     - 147.4
+     - 169.7
+     - 188.1
+     - 119.1 / 138.2
+   * - reg_clk
+     - FF
+     - 85.9
+     - 97.2
+     - 107.6
+     - 74.9 / 85.3
+
+At TT the mean is 258.6 ps for clk and 123.3 ps for reg_clk. The sign-off
+skew of clk is 95.3 ps at SS, and the port registers of clk lie within
+27.1 ps of the mean at SS against a limit of 47.05 ps. The last column is the
+minimum and maximum clock-tree path of the Liberty models of run r07, which
+were written from the flow's own extraction. They lie up to 89 ps below the
+sign-off figures of the same corner, and the cause has not been traced
+yet. The top level should balance against the sign-off mean until the two
+agree.
+
+Port budgets
+------------
+
+The block was built and checked against the budgets below. Every delay
+counts from the clock edge at the block's mean register arrival, not from
+the clock pin. At SS in run r07 that edge is 352.2 ps after the edge at the
+clk pin. The top level must therefore give each neighbor's flops and the
+block's registers the same clock arrival, within the budget's margin, for
+the budgets to hold.
+
+.. list-table:: Port budgets in func mode (constraints)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Delay outside the block, max / min (ps)
+     - Left inside the block (ps)
+   * - load_i_valid, load_i_data
+     - West
+     - clk
+     - input 500 / 0
+     - 441
+   * - load_o_ready
+     - West
+     - clk
+     - output 450 / 0
+     - 491
+   * - edge_i_ready
+     - East
+     - clk
+     - input 380 / 0
+     - 561
+   * - edge_o_valid, edge_o_data
+     - East
+     - clk
+     - output 360 / 0
+     - 581
+   * - reg_i_req, reg_i_write, reg_i_addr, reg_i_wdata
+     - North
+     - reg_clk
+     - input 1,800 / 0
+     - 2,200
+   * - reg_o_ack, reg_o_rdata
+     - North
+     - reg_clk
+     - output 1,800 / 0
+     - 2,200
+   * - scan_in, scan_out
+     - South
+     - clk (chains 0 to 6), reg_clk (chain 7)
+     - 3,000 / 0, in shift only
+     - 7,000
+   * - rst_n, reg_rst_n
+     - North
+     - none
+     - asynchronous, with the wire inside the block bounded to 941
+     -
+   * - scan_en, scan_mode
+     - South
+     - none
+     - held static, 0 in func and 1 in shift
+     -
+
+In shift every port has 3,000 ps outside the block, on 10 ns clocks. The
+block's constraints drive every input with ``BUFx2_ASAP7_75t_R`` and load
+every output with 4 fF. In func the scan inputs and outputs are false
+paths, because they carry nothing outside shift.
+
+Every input except ``edge_i_ready`` is sampled by a register next to its pin,
+and every output comes from a register. ``edge_i_ready`` drives the output
+register's load enable and the skid buffer's steering directly. Its path
+into ``basis_stall_reg`` is the one hold miss of run r07 (-0.7 ps at SS, both
+modes), so until it is repaired the engine must change ``edge_i_ready`` a
+little later than the budget's 0 ps minimum. At SS the output setup slack is
++289.4 ps (``edge_o_valid``) and the output hold slack +83.5 ps (run r07).
+
+The block's constraints read the budgets like this for the edge port:
+
+.. code-block:: tcl
+
+   set core_clock [at_mean_arrival clk]
+   set_input_delay {*}$core_clock -max 380 [get_ports edge_i_ready]
+   set_input_delay {*}$core_clock -min 0 [get_ports edge_i_ready]
+   set_output_delay {*}$core_clock -max 360 $edge_outputs
+   set_output_delay {*}$core_clock -min 0 $edge_outputs
+
+A neighbor built on its own takes the mirror of these budgets. For the
+engine, with the same reference:
+
+.. code-block:: tcl
+
+   # Engine side of the edge port
+   set_input_delay -clock clk -max 581 [get_ports {edge_i_valid edge_i_data[*]}]
+   set_output_delay -clock clk -max 561 [get_ports edge_o_ready]
+
+The port names on the engine's side are examples. The two sides add up to
+the period, so the wire between the pins must fit in one of the two
+shares. The top level can instead time the block from the Liberty models,
+which carry the block's arcs relative to its clock pins.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin. Both are asynchronous
+at the pin, and each goes through a two-flop synchronizer, so that every flop
+sees assertion and release timed to its own clock. The clock must run while
+the reset is low.
+
+=========  ========  ==================  =====================================
+Reset      Clock     Minimum low         Takes effect
+=========  ========  ==================  =====================================
+rst_n      clk       4 cycles (3.76 ns)  2 to 3 cycles after each edge at the
+                                         pin
+reg_rst_n  reg_clk   4 cycles (16 ns)    2 to 3 cycles after each edge at the
+                                         pin
+=========  ========  ==================  =====================================
+
+The SRAM contents are kept through either reset, so after a reset the host
+need not reload positions or tables, except what it was loading when a core
+reset came.
+In the first cycle after a reset ends every port accepts a new transfer or
+request.
+
+A core reset alone (``rst_n``) stops any run. ``edge_o_valid`` and
+``load_o_ready`` are low from the fourth rising edge of clk after the pin
+falls until at least the second after it rises, and records in flight are
+lost. The parameters, ``LOAD_TARGET``, status and counters return to their
+reset values, so the host writes the parameters again. A register access
+that the core has not yet begun waits, without acknowledge, until the core
+is out of reset, and is then performed once. This works because the core's
+half of the register handshake is reset from ``reg_rst_n``, passed through
+the reg_clk synchronizer and then a clk synchronizer, not from ``rst_n``.
+
+A register-port reset alone (``reg_rst_n``) drops ``reg_o_ack`` and the
+request in progress. The core finishes its half of the handshake and goes
+on with its registers, any run, and the load and edge ports unchanged. A
+request that was up when the pin fell can still be performed once, until
+the reset reaches the core two to three reg_clk cycles and then two to
+three clk cycles later, and it may then complete without ``reg_o_ack``. The
+host reads such a register back when the outcome matters. The full rules are
+in the interface specification, section Resets.
+
+Scan
+----
+
+Scan is full. Every functional flop except the synchronizers is a scan flop
+(7,926 of the 7,936 flops in run r07), and the chains keep to one clock
+domain. Clock gates take ``scan_en`` as their test enable, so every gated
+clock runs during shift.
+
+===========  =======  =====  ============
+Chain        Clock    Flops  Polarity
+===========  =======  =====  ============
+0            clk      1,121  inverted
+1            clk      1,121  inverted
+2            clk      1,122  true
+3            clk      1,121  inverted
+4            clk      1,122  true
+5            clk      1,121  inverted
+6            clk      1,122  true
+7            reg_clk  76     true
+===========  =======  =====  ============
+
+The lengths were traced on the routed database of run r07, from each
+``scan_in`` pin through the scan inputs and the buffers between them to its
+``scan_out`` pin. The scan flops have only an inverted output, so the data
+inverts at each stage and a chain of odd length inverts as a whole. The
+chains are ordered by clock gate and location after placement, so their
+order changes from run to run, and test patterns must come from the netlist
+of the run being integrated.
+
+Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns
+(100 MHz). The longest chain takes 1,122 shift cycles (11.2 us) to load.
+With ``scan_mode`` at 1 the reset pins drive the logic directly, bypassing
+the synchronizers, so the tester controls reset. The shift test of the
+project holds both reset pins high. In run r07 shift met setup at every
+corner (+338.8 ps at SS) and missed hold at SS by the same 0.7 ps path as
+func. In operation ``scan_en`` and ``scan_mode`` must be tied to 0.
+
+Throughput and latency
+----------------------
+
+The sustained workload is a periodic water box of 450 atoms with a 5 A
+cutoff and 3 x 3 x 3 cells, run on the RTL testbench with the engine always
+ready. The block is built with two candidate lanes.
+
+.. list-table:: Sustained workload (run r07, RTL testbench at 941 ps)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Groups issued in the active cycles
+     - 99.9% (51,927 of 51,953)
+   * - Edges a frame
+     - 11,614
+   * - Frame, from the start request to the status read that finds it over
+     - 52,085 cycles (49.0 us)
+   * - Average output
+     - 0.223 edges a cycle, about 237 million edges a second
+   * - Peak output
+     - one edge a cycle
+
+The latency of the first edge of a run was measured on the same workload and
+the same RTL, in a run of the testbench with a probe on the core's internal
+start and the survivor FIFO. That run is not part of the sign-off run. With
+the pipeline empty it gives:
+
+.. list-table:: First-edge latency (RTL of run r07, workload, clk cycles)
+   :header-rows: 1
+
+   * - Interval
+     - Cycles
+   * - Start performed by the core to the first issued group
+     - 19
+   * - Start to the first survivor written into the FIFO
+     - 25
+   * - Start to the first ``edge_o_valid``
+     - 37
+   * - Survivor written to ``edge_o_valid``
+     - 12
+
+The start itself first crosses the register port, which takes about 6
+reg_clk cycles from request to acknowledge. Bank address to survivor written
+is 7 cycles in the specification's pipeline, and at most 9. When the
+engine holds ``edge_i_ready`` low, the records back up through the
+survivor FIFO and the walker stalls, and no record is lost.
+
+Hand-off views
+--------------
+
+The folder ``views/`` holds the small views that the top level reads. The
+large ones are built by ``make views`` into ``build/exshaw_nlf/`` and are not
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - |lef|
+     - Placement, pin access, routing blockage and the M9 supply pins
+   * - |lib_ss|
+     - Setup at the top level and the clock insertion delay at SS
+       (SRAM arcs are estimates)
+   * - |lib_ff|
+     - Hold at the top level and the clock insertion delay at FF
+   * - |sdc_func|, |sdc_shift|
+     - The block's own constraints by mode, for the budgets and for a flat
+       analysis with the netlist and SPEF
+   * - |budgets|
+     - The port budgets of the table above, in a form a script reads
+   * - |pins_west|, |pins_east|, |pins_north|, |pins_south|
+     - Pin orders, the same files for the block and its neighbors
+   * - GDS
+     - Chip assembly and DRC. The SRAMs are empty cells in it, because the
+       kit's SRAM models have no layout
+   * - Netlist
+     - Gate-level simulation and flat timing of the top level
+   * - Netlist with supply pins
+     - LVS and power analysis of the top level
+   * - SPEF
+     - Flat timing of the top level with the block's parasitics, one
+       extraction for every corner
+
+The Liberty models of run r07 were written in func mode, so shift at the top
+level is timed flat or left to the block's own sign-off. Views from a run
+whose sign-off has failed items, as run r07 has, carry those misses with
+them.
+
+.. Hand-off file names, written by the views target. Change them here only.
+
+.. |lef| replace:: ``views/exshaw_nlf.lef``
+.. |lib_ss| replace:: ``views/exshaw_nlf_ss.lib``
+.. |lib_ff| replace:: ``views/exshaw_nlf_ff.lib``
+.. |sdc_func| replace:: ``views/exshaw_nlf_func.sdc``
+.. |sdc_shift| replace:: ``views/exshaw_nlf_shift.sdc``
+.. |budgets| replace:: ``views/port_budgets.txt``
+.. |pins_west| replace:: ``views/pins_west.txt``
+.. |pins_east| replace:: ``views/pins_east.txt``
+.. |pins_north| replace:: ``views/pins_north.txt``
+.. |pins_south| replace:: ``views/pins_south.txt``

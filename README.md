@@ -13,6 +13,7 @@ The block is a flat ASAP7 hard macro, `exshaw_nlf`, with six SRAM macros
 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C. It is built with two candidate
 lanes. The specification is [doc/plan.rst](doc/plan.rst) and the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
+The chip-level integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout](runs/r07_final.png)
 
