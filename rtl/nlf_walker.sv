@@ -98,7 +98,7 @@ module nlf_walker #(
   // Run constants
   logic [9:0]  plane;
   logic [9:0]  cells;
-  logic [8:0]  row_up;
+  logic [5:0]  row_up;
   logic [8:0]  row_down;
   logic [8:0]  wrap_x_up;
   logic [8:0]  wrap_x_down;
@@ -214,7 +214,7 @@ module nlf_walker #(
   always_ff @(posedge clk) begin
     plane <= 10'(grid_nx * grid_ny);
     cells <= 10'(plane * grid_nz);
-    row_up <= 9'(grid_nx);
+    row_up <= grid_nx;
     row_down <= -9'(grid_nx);
     wrap_x_up <= 9'd1 - 9'(grid_nx);
     wrap_x_down <= 9'(grid_nx) - 9'd1;
@@ -251,7 +251,7 @@ module nlf_walker #(
     end
 
     if (|(index_select & STEP_PLUS_Y)) begin
-      delta_y = fetch_high_y ? wrap_y_up : row_up;
+      delta_y = fetch_high_y ? wrap_y_up : 9'(row_up);
     end else if (|(index_select & STEP_MINUS_Y)) begin
       delta_y = fetch_low_y ? wrap_y_down : row_down;
     end else begin
