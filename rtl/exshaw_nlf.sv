@@ -101,7 +101,7 @@ module exshaw_nlf #(
   logic [LANES-1:0][9:0]        lane_survivor_number;
   logic [LANES-1:0][44:0]       lane_delta;
   logic [LANES-1:0][29:0]       lane_r2;
-  logic [2:0]                   pack_count;
+  logic [$clog2(LANES + 1)-1:0] pack_count;
   logic [LANES-1:0][95:0]       pack_entry;
   logic                         walker_busy;
   logic                         packer_busy;

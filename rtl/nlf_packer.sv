@@ -4,7 +4,8 @@
 // as deep as a lane, so they meet the lane results of the same group. The
 // first survivor of each center gets the first-edge flag.
 module nlf_packer #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int COUNT_WIDTH = $clog2(LANES + 1)
 ) (
   input  logic                        clk,
   input  logic                        reset,
@@ -18,7 +19,7 @@ module nlf_packer #(
   input  logic [LANES-1:0][9:0]       lane_survivor_number,
   input  logic [LANES-1:0][44:0]      lane_delta,
   input  logic [LANES-1:0][29:0]      lane_r2,
-  output logic [2:0]                  pack_count,
+  output logic [COUNT_WIDTH-1:0]      pack_count,
   output logic [LANES-1:0][95:0]      pack_entry,
   output logic                        busy
 );
@@ -42,6 +43,8 @@ module nlf_packer #(
   logic                                  seen_before;
   logic [LANES-1:0][95:0]                lane_entry;
   logic [LANES-1:0][95:0]                packed_entry;
+  logic [LANES-1:0][94:0]                pack_fields;
+  logic                                  pack_first_edge;
 
   // Stage clock
   nlf_clock_gate u_stage_gate (
@@ -112,15 +115,27 @@ module nlf_packer #(
       center_seen <= 1'b0;
     end else begin
       pack_valid <= delay_valid[LANE_DEPTH-1];
-      pack_count <= count;
+      pack_count <= COUNT_WIDTH'(count);
       if (delay_valid[LANE_DEPTH-1]) begin
         center_seen <= seen_before | (count != 0);
       end
     end
   end
 
+  // Only slot 0 can carry the first-edge flag (bit 20), so the other
+  // slots leave it out of their register
   always_ff @(posedge gated_clk) begin
-    pack_entry <= packed_entry;
+    for (int slot = 0; slot < LANES; slot++) begin
+      pack_fields[slot] <= {packed_entry[slot][95:21], packed_entry[slot][19:0]};
+    end
+    pack_first_edge <= packed_entry[0][20];
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < LANES; slot++) begin
+      pack_entry[slot] = {pack_fields[slot][94:20], 1'b0, pack_fields[slot][19:0]};
+    end
+    pack_entry[0][20] = pack_first_edge;
   end
 
   assign busy = |delay_valid | pack_valid;

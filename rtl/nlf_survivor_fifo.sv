@@ -5,12 +5,13 @@
 // packer register whole. The bank hold register is a copy of the stall for
 // the bank channel, computed from the same occupancy.
 module nlf_survivor_fifo #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int COUNT_WIDTH = $clog2(LANES + 1)
 ) (
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   scan_en,
-  input  logic [2:0]             pack_count,
+  input  logic [COUNT_WIDTH-1:0] pack_count,
   input  logic [LANES-1:0][95:0] pack_entry,
   input  logic                   survivor_read,
   output logic                   survivor_valid,
@@ -37,7 +38,7 @@ module nlf_survivor_fifo #(
   logic [DEPTH-1:0][95:0]  storage;
 
   // Occupancy and stall
-  assign written = stall ? 3'd0 : pack_count;
+  assign written = stall ? 3'd0 : 3'(pack_count);
   assign next_occupancy = occupancy + 5'(written) - 5'(survivor_read);
   assign stall_next = next_occupancy > 5'(LIMIT);
 
