@@ -289,6 +289,8 @@ module nlf_basis (
   logic [4:0][HARMONIC_WIDTH-1:0] harmonic_carry;
   logic [4:0][HARMONIC_WIDTH-1:0] harmonic_sum_next;
   logic [4:0][HARMONIC_WIDTH-1:0] harmonic_carry_next;
+  logic [4:0][HARMONIC_WIDTH-2:0] harmonic_sum_low;
+  logic [1:0]                     harmonic_sum_top;
 
   // xy, yz and xz
   for (genvar product = 0; product < 3; product++) begin : g_mixed
@@ -371,8 +373,21 @@ module nlf_basis (
     harmonic_pair <= unit_pair;
     harmonic_radial <= unit_radial;
     harmonic_unit <= {unit[0], unit[2], unit[1]};
-    harmonic_sum <= harmonic_sum_next;
+    for (int term = 0; term < 5; term++) begin
+      harmonic_sum_low[term] <= harmonic_sum_next[term][HARMONIC_WIDTH-2:0];
+    end
+    harmonic_sum_top <= {harmonic_sum_next[4][HARMONIC_WIDTH-1], harmonic_sum_next[2][HARMONIC_WIDTH-1]};
     harmonic_carry <= harmonic_carry_next;
+  end
+
+  // The top bit of the xy, yz and xz sum rows is 1 for every input, as
+  // synthesis finds from the shape of their trees, so it is not registered
+  always_comb begin
+    for (int term = 0; term < 5; term++) begin
+      harmonic_sum[term] = {1'b1, harmonic_sum_low[term]};
+    end
+    harmonic_sum[2][HARMONIC_WIDTH-1] = harmonic_sum_top[0];
+    harmonic_sum[4][HARMONIC_WIDTH-1] = harmonic_sum_top[1];
   end
 
   // l = 2 round and saturate
