@@ -24,32 +24,34 @@ setattr -set keep 1 w:*_sync.q
 setattr -set keep 1 t:ICG* t:fakeram*
 
 # Generic logic, Booth multipliers and Kogge-Stone carry chains. This is
-# the stock synth script without FSM recoding, and with -keepdc on every
-# optimization. A recoded state register, or a flop whose input synthesis
-# proves constant, has no partner in the RTL, so the netlist could no
-# longer be proved equal to the RTL register by register.
+# the stock synth script without FSM recoding, because a recoded state
+# register has no partner in the RTL and the netlist could no longer be
+# matched to it register by register. Flops whose input is constant are
+# removed. The sign-off RTL check accepts that for flops that are constant
+# 0, but it failed on three that were constant 1, so such a flop is
+# narrowed out of the RTL instead.
 hierarchy -check -top $design
 yosys proc
 flatten
-opt_expr -keepdc
+opt_expr
 opt_clean
-opt -keepdc -nodffe -nosdff
-opt -keepdc
-wreduce -keepdc
+opt -nodffe -nosdff
+opt
+wreduce
 peepopt
 opt_clean
 booth
 alumacc
 share
-opt -keepdc
+opt
 memory -nomap
 opt_clean
-opt -keepdc -fast -full
+opt -fast -full
 memory_map
-opt -keepdc -full
+opt -full
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
-opt -keepdc -fast
-opt -keepdc -purge
+opt -fast
+opt -purge
 
 # Every flop is named after the RTL signal it drives, so the netlist can
 # be matched register by register
