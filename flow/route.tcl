@@ -34,14 +34,18 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $congestion_report
 
 # Repair with global-route parasitics. Each repair moves cells, so their
-# nets are routed again incrementally.
+# nets are routed again incrementally. The port budgets count from the
+# register nearest the mean clock arrival, which is picked when the
+# constraints are read, so they are read again on these parasitics. Read
+# before any parasitics, the reference sat 6.3 ps late at SS in run r07.
 estimate_parasitics -global_routing
+read_sdc constraints/exshaw_nlf.sdc
 report_slack_summary $summary "Global route, before repair"
 set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
@@ -49,7 +53,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # -6.9 ps in run r06, so hold is repaired once more on the new routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 global_connect
