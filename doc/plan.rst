@@ -503,7 +503,7 @@ ECO on extracted parasitics   3 ps           3 ps
 
 At global route, register paths need 11.6 ps. The input ports would need
 19.2 ps for the step to extracted parasitics and 6.3 ps for the reference,
-but the repair takes one margin for every endpoint, and over 8,469
+but the repair takes one margin for every endpoint, and 8,469
 endpoints lay below 25 ps at FF on the global route of r07. The constraints are
 therefore read again on the global-route parasitics, which removes the
 reference error, and the ports' remaining loss is left to the ECO stage.
