@@ -491,8 +491,7 @@ The margins below cover the worst figures of each column, except the single
 worst register path at FF, which is left to the ECO stage. Raising the hold
 margin at global route costs hold buffers quickly. On that route of the
 repaired r07 database, 35 endpoints at FF lay below 10 ps, 278 below 12 ps,
-1,175 below 15 ps and 8,469 below 25 ps. Input ports get a margin of
-their own because their global-route loss and the reference add up.
+1,175 below 15 ps and 8,469 below 25 ps.
 
 ============================  =============  ===========
 Repair                        Setup margin   Hold margin
@@ -503,8 +502,8 @@ ECO on extracted parasitics   3 ps           3 ps
 
 At global route, register paths need 11.6 ps. The input ports would need
 19.2 ps for the step to extracted parasitics and 6.3 ps for the reference,
-but the repair takes one margin for every endpoint, and 8,469
-endpoints lay below 25 ps at FF on the global route of r07. The constraints are
+but the repair takes one margin for every endpoint, and a margin of 25 ps
+would have reached the 8,469 endpoints above. The constraints are
 therefore read again on the global-route parasitics, which removes the
 reference error, and the ports' remaining loss is left to the ECO stage.
 Setup keeps its 10 ps although no path near its limit lost any, because the
