@@ -63,3 +63,19 @@ reason = "address, direction and write data held on reg_clk while the request is
 workload = "test=workload"
 from_ns = "run_start_ns"
 to_ns = "run_end_ns"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/exshaw_nlf/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/exshaw_nlf/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/exshaw_nlf/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.txt"
+built = "build/exshaw_nlf/views/*.txt"
