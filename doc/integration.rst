@@ -215,10 +215,10 @@ power mesh and its M9 straps may cross the square.
      - 38.646 to 65.034
 
 The top level may place the monitor in the square and wire it there on M1
-to M4. It may route nothing else over the block. Note that the abstract of
-run r07 covers M1 to M9 over the whole outline, the square included, so it
-does not yet show this opening. The hand-off abstract |lef| must leave the
-square open on M1 to M4 before the monitor can be placed against it.
+to M4. The abstract |lef| leaves the square open on M1 to M4 and blocks
+those layers everywhere else. On M5 to M8 it carries the block's own wires
+as obstructions, so the level above can route over the block, the square
+included, only in the tracks that they leave free.
 
 Clocks
 ------
@@ -573,8 +573,8 @@ them.
 .. |lib_ff| replace:: ``views/exshaw_nlf_ff.lib``
 .. |sdc_func| replace:: ``views/exshaw_nlf_func.sdc``
 .. |sdc_shift| replace:: ``views/exshaw_nlf_shift.sdc``
-.. |budgets| replace:: ``views/port_budgets.txt``
-.. |pins_west| replace:: ``views/pins_west.txt``
-.. |pins_east| replace:: ``views/pins_east.txt``
-.. |pins_north| replace:: ``views/pins_north.txt``
-.. |pins_south| replace:: ``views/pins_south.txt``
+.. |budgets| replace:: ``views/exshaw_nlf_budgets.txt``
+.. |pins_west| replace:: ``views/exshaw_nlf_pins_west.txt``
+.. |pins_east| replace:: ``views/exshaw_nlf_pins_east.txt``
+.. |pins_north| replace:: ``views/exshaw_nlf_pins_north.txt``
+.. |pins_south| replace:: ``views/exshaw_nlf_pins_south.txt``
