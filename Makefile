@@ -15,7 +15,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 SDC      := constraints/$(DESIGN).sdc
 EARLY_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN).early
 
-.PHONY: synth floorplan place cts route finish gds views report signoff early clean FORCE check_floorplan_fails
+.PHONY: synth floorplan place cts route eco finish gds views report signoff early clean FORCE check_floorplan_fails
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -24,6 +24,7 @@ place: $(OUT)/3_place.odb
 
 cts: $(OUT)/4_cts.odb
 route: $(OUT)/5_route.odb
+eco: $(OUT)/5_eco.odb
 finish: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
@@ -44,6 +45,7 @@ FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/ma
 PLACE_INPUTS     := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC)
 CTS_INPUTS       := flow/setup.tcl flow/reports.tcl flow/cts.tcl $(SDC)
 ROUTE_INPUTS     := flow/setup.tcl flow/reports.tcl flow/route.tcl $(SDC)
+ECO_INPUTS       := flow/setup.tcl flow/reports.tcl flow/eco.tcl $(SDC)
 FINISH_INPUTS    := flow/setup.tcl flow/reports.tcl flow/finish.tcl $(SDC)
 GDS_INPUTS       := flow/gds.py
 
@@ -67,6 +69,9 @@ $(OUT)/4_cts.hash: FORCE
 
 $(OUT)/5_route.hash: FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS),THREADS=$(THREADS),openroad -version)
+
+$(OUT)/5_eco.hash: FORCE
+	$(call hash_inputs,$(ECO_INPUTS),THREADS=$(THREADS),openroad -version)
 
 $(OUT)/6_final.hash: FORCE
 	$(call hash_inputs,$(FINISH_INPUTS),THREADS=$(THREADS),openroad -version)
@@ -102,7 +107,10 @@ $(OUT)/4_cts.odb: $(OUT)/4_cts.hash $(OUT)/3_place.odb | $(LIBS)
 $(OUT)/5_route.odb: $(OUT)/5_route.hash $(OUT)/4_cts.odb | $(LIBS)
 	$(OPENROAD) -log $(OUT)/logs/5_route.log flow/route.tcl
 
-$(OUT)/6_final.odb: $(OUT)/6_final.hash $(OUT)/5_route.odb | $(LIBS)
+$(OUT)/5_eco.odb: $(OUT)/5_eco.hash $(OUT)/5_route.odb | $(LIBS)
+	$(OPENROAD) -log $(OUT)/logs/5_eco.log flow/eco.tcl
+
+$(OUT)/6_final.odb: $(OUT)/6_final.hash $(OUT)/5_eco.odb | $(LIBS)
 	$(OPENROAD) -log $(OUT)/logs/6_final.log flow/finish.tcl
 
 # The cell layouts of every flavor; the SRAMs have none and stay black boxes

@@ -12,7 +12,7 @@ if {![info exists ::env(MODE)]} {
   set ::env(MODE) func
 }
 set ::clock_tree_built 1
-open_stage $out/5_route.odb
+open_stage $out/5_eco.odb
 set block [ord::get_db_block]
 
 # Fill every row, in each Vt flavor so every gap matches its neighbors'

@@ -103,8 +103,9 @@ while {[check_antennas -report_file $reports/5_route_antennas.txt] > 0 && $anten
 
 # The routed database is written before any report, so that a report
 # cannot lose two hours of routing. A few markers that the router cannot
-# clear are left to the sign-off routing check, which names them. Many
-# mean a route that did not converge, and the flow stops.
+# clear are left to the ECO stage, which checks the written database
+# afresh and routes their nets again. Many mean a route that did not
+# converge, and the flow stops.
 set markers [drt::detailed_route_num_drvs]
 if {$markers > 50} {
   write_db $out/5_route_markers.odb
@@ -112,20 +113,19 @@ if {$markers > 50} {
   write_db $out/5_route.odb
 }
 
-# Markers and wire length of signal and clock nets
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set wire_length [expr {$wire_length + [$wire length]}]
-  }
+# Markers, and routed length of signal and clock nets by layer. dbWire
+# length does not give the routed length.
+utl::redirectStringBegin
+report_wire_length -summary -detailed_route
+set layer_lengths [utl::redirectStringEnd]
+set wire_length 0.0
+foreach {line length} [regexp -all -inline -line {^M\d+\s+([0-9.]+)um} $layer_lengths] {
+  set wire_length [expr {$wire_length + $length}]
 }
 set route_report [open $summary a]
 puts $route_report "Detailed route markers: $markers"
-puts $route_report [format "Wire length: %.0f um" [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
+puts $route_report [format "Wire length: %.0f um" $wire_length]
+puts $route_report $layer_lengths
 close $route_report
 report_area_summary $summary
 
