@@ -22,13 +22,13 @@ proc read_markers {file} {
   return $markers
 }
 
-# Routing check of one written database, in a session of its own as the
-# sign-off check runs, because a checker that shares the router's session
-# sees the router's memory rather than the database. Over the whole die at
-# once the checker took over 26 GB, so it runs in 30 um boxes, on a
-# second grid shifted by half a box for markers on the boxes' edges. It
-# also reports false markers there, so each marker is checked again in a
-# box centred on it and kept only if it is found there too.
+# Routing check of one written database, in a session of its own that
+# reads it as the sign-off check does. The router's own count of r07 was
+# 0 while such a check found a marker. Over the whole die at once the
+# checker took over 26 GB, so it runs in 30 um boxes. It reports false
+# markers near their edges, so the die is checked on two grids, the second
+# shifted by half a box, and only markers found on both are kept. A list
+# of boxes is checked once, and each marker again in a box centred on it.
 if {[info exists ::env(ECO_CHECK_ODB)]} {
   set file $::env(ECO_CHECK_FILE)
   read_db $::env(ECO_CHECK_ODB)
@@ -36,32 +36,54 @@ if {[info exists ::env(ECO_CHECK_ODB)]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set step [expr {30 * $dbu}]
-  set found {}
-  foreach shift [list 0 [expr {$step / 2}]] {
-    for {set x [expr {[$die xMin] - $shift}]} {$x < [$die xMax]} {incr x $step} {
-      for {set y [expr {[$die yMin] - $shift}]} {$y < [$die yMax]} {incr y $step} {
-        set box [list [expr {max($x, [$die xMin])}] [expr {max($y, [$die yMin])}] \
-          [expr {min($x + $step, [$die xMax])}] [expr {min($y + $step, [$die yMax])}]]
-        drt::check_drc -box $box -output_file $file.box
-        lappend found {*}[read_markers $file.box]
+
+  proc check_boxes {boxes file} {
+    set found {}
+    foreach box $boxes {
+      drt::check_drc -box $box -output_file $file
+      lappend found {*}[read_markers $file]
+    }
+    file delete $file
+    return [lsort -unique $found]
+  }
+
+  set kept {}
+  if {[info exists ::env(ECO_CHECK_BOXES)]} {
+    set channel [open $::env(ECO_CHECK_BOXES)]
+    set boxes [split [string trim [read $channel]] \n]
+    close $channel
+    set found [check_boxes $boxes $file.box]
+    foreach marker $found {
+      lassign $marker type layer nets x1 y1 x2 y2
+      set box {}
+      foreach {value side} [list $x1 -2 $y1 -2 $x2 2 $y2 2] {
+        lappend box [expr {round(($value + $side) * $dbu)}]
+      }
+      if {[lsearch -exact [check_boxes [list $box] $file.box] $marker] >= 0} {
+        lappend kept $marker
+      }
+    }
+  } else {
+    set step [expr {30 * $dbu}]
+    set grids {}
+    foreach shift [list 0 [expr {$step / 2}]] {
+      set boxes {}
+      for {set x [expr {[$die xMin] - $shift}]} {$x < [$die xMax]} {incr x $step} {
+        for {set y [expr {[$die yMin] - $shift}]} {$y < [$die yMax]} {incr y $step} {
+          lappend boxes [list [expr {max($x, [$die xMin])}] [expr {max($y, [$die yMin])}] \
+            [expr {min($x + $step, [$die xMax])}] [expr {min($y + $step, [$die yMax])}]]
+        }
+      }
+      lappend grids [check_boxes $boxes $file.box]
+    }
+    set found [lsort -unique [concat {*}$grids]]
+    foreach marker [lindex $grids 0] {
+      if {[lsearch -exact [lindex $grids 1] $marker] >= 0} {
+        lappend kept $marker
       }
     }
   }
-  set found [lsort -unique $found]
-  set kept {}
-  foreach marker $found {
-    lassign $marker type layer nets x1 y1 x2 y2
-    set box {}
-    foreach {value side} [list $x1 -2 $y1 -2 $x2 2 $y2 2] {
-      lappend box [expr {round(($value + $side) * $dbu)}]
-    }
-    drt::check_drc -box $box -output_file $file.box
-    if {[lsearch -exact [read_markers $file.box] $marker] >= 0} {
-      lappend kept $marker
-    }
-  }
-  file delete $file.box
+
   set channel [open $file w]
   foreach marker $kept {
     lassign $marker type layer nets x1 y1 x2 y2
@@ -70,7 +92,7 @@ if {[info exists ::env(ECO_CHECK_ODB)]} {
     puts $channel "\tbbox = ($x1, $y1) - ($x2, $y2) on Layer $layer"
   }
   close $channel
-  puts "Routing check of $::env(ECO_CHECK_ODB): [llength $found] markers in boxes, [llength $kept] found again"
+  puts "Routing check of $::env(ECO_CHECK_ODB): [llength $found] markers in boxes, [llength $kept] kept"
 
   # Extraction orders every wire again and drops the router's patches,
   # so it runs here, where nothing is written back
@@ -82,8 +104,16 @@ if {[info exists ::env(ECO_CHECK_ODB)]} {
   exit
 }
 
-proc check_routing {odb file spef} {
-  exec env ECO_CHECK_ODB=$odb ECO_CHECK_FILE=$file ECO_SPEF=$spef openroad -no_init -no_splash -exit \
+proc check_routing {odb file spef {boxes {}}} {
+  set variables [list ECO_CHECK_ODB=$odb ECO_CHECK_FILE=$file ECO_SPEF=$spef]
+  if {$boxes ne ""} {
+    set boxes_file [file rootname $file].boxes
+    set channel [open $boxes_file w]
+    puts $channel [join $boxes \n]
+    close $channel
+    lappend variables ECO_CHECK_BOXES=$boxes_file
+  }
+  exec env {*}$variables openroad -no_init -no_splash -exit \
     -threads $::env(THREADS) -log [file rootname $file].log flow/eco.tcl > /dev/null 2>@1
   return [read_markers $file]
 }
@@ -246,17 +276,51 @@ if {[dict size $changed_nets] > 0} {
 }
 
 # Nets that kept their wires but were routed again all the same
-set moved_wires 0
+set rerouted [dict keys $changed_nets]
 dict for {name lengths} $kept_wires {
   set wire [[$block findNet $name] getWire]
   if {$wire eq "NULL" || [drt::route_layer_lengths $wire] ne $lengths} {
-    incr moved_wires
+    lappend rerouted $name
   }
+}
+set moved_wires [expr {[llength $rerouted] - [dict size $changed_nets]}]
+
+# Boxes around every net whose wires changed, merged where they overlap.
+# The whole die was checked before, so markers can only be new there.
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {3 * $dbu}]
+set boxes {}
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set area [$net getTermBBox]
+  set box [list [expr {[$area xMin] - $margin}] [expr {[$area yMin] - $margin}] \
+    [expr {[$area xMax] + $margin}] [expr {[$area yMax] + $margin}]]
+  foreach guide [$net getGuides] {
+    set area [$guide getBox]
+    lassign $box x1 y1 x2 y2
+    set box [list [expr {min($x1, [$area xMin] - $margin)}] [expr {min($y1, [$area yMin] - $margin)}] \
+      [expr {max($x2, [$area xMax] + $margin)}] [expr {max($y2, [$area yMax] + $margin)}]]
+  }
+  set merged {}
+  foreach other $boxes {
+    lassign $box x1 y1 x2 y2
+    lassign $other u1 v1 u2 v2
+    if {$u1 <= $x2 && $x1 <= $u2 && $v1 <= $y2 && $y1 <= $v2} {
+      set box [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
+    } else {
+      lappend merged $other
+    }
+  }
+  set boxes [lappend merged $box]
 }
 
 # The database is written before the final check and any report
 write_db $out/5_eco_check.odb
-set final_markers [check_routing $out/5_eco_check.odb $reports/5_eco_markers_after.rpt $reports/5_eco_after.spef]
+set final_markers [check_routing $out/5_eco_check.odb $reports/5_eco_markers_after.rpt \
+  $reports/5_eco_after.spef $boxes]
 
 set channel [open $summary a]
 puts $channel [format "Repair: %d cells new, resized or moved, %d removed, %d nets changed" \
