@@ -37,6 +37,12 @@ if {[info exists ::env(ECO_CHECK_ODB)]} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
 
+  # The checker reads the design again for every box, guides included,
+  # which it does not need. This session writes nothing back.
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+
   proc check_boxes {boxes file} {
     set found {}
     foreach box $boxes {
