@@ -126,6 +126,9 @@ set wire_length 0.0
 foreach {line length} [regexp -all -inline -line {^M\d+\s+([0-9.]+)um} $layer_lengths] {
   set wire_length [expr {$wire_length + $length}]
 }
+if {$wire_length == 0.0} {
+  error "no routed length by layer in report_wire_length"
+}
 set route_report [open $summary a]
 puts $route_report "Detailed route markers: $markers"
 puts $route_report [format "Wire length: %.0f um" $wire_length]
