@@ -47,6 +47,10 @@ write_spef $out/6_final.spef
 read_spef -corner slow $out/6_final.spef
 read_spef -corner fast $out/6_final.spef
 
+# The port budgets' reference register is picked when the constraints are
+# read, so they are read again on the extracted parasitics
+read_sdc constraints/exshaw_nlf.sdc
+
 # Reports
 report_slack_summary $summary "Final, $::env(MODE) mode, extracted"
 report_clock_summary $summary
