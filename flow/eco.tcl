@@ -25,10 +25,12 @@ proc read_markers {file} {
 # Routing check of one written database, in a session of its own that
 # reads it as the sign-off check does. The router's own count of r07 was
 # 0 while such a check found a marker. Over the whole die at once the
-# checker took over 26 GB, so it runs in 30 um boxes. It reports false
-# markers near their edges, so the die is checked on two grids, the second
-# shifted by half a box, and only markers found on both are kept. A list
-# of boxes is checked once, and each marker again in a box centred on it.
+# checker took over 26 GB, so it runs in 30 um boxes, or in the boxes
+# given. It reports false markers on the edges of its tiles (on r07's
+# database 420 of 421 lay within 40 nm of a line of the 7-gcell grid, and
+# a second grid of boxes shifted by half a box found them all again), so
+# each marker is checked again in a box centred on it and kept only if it
+# is found there too.
 if {[info exists ::env(ECO_CHECK_ODB)]} {
   set file $::env(ECO_CHECK_FILE)
   read_db $::env(ECO_CHECK_ODB)
@@ -53,41 +55,41 @@ if {[info exists ::env(ECO_CHECK_ODB)]} {
     return [lsort -unique $found]
   }
 
-  set kept {}
   if {[info exists ::env(ECO_CHECK_BOXES)]} {
     set channel [open $::env(ECO_CHECK_BOXES)]
     set boxes [split [string trim [read $channel]] \n]
     close $channel
-    set found [check_boxes $boxes $file.box]
-    foreach marker $found {
-      lassign $marker type layer nets x1 y1 x2 y2
-      set box {}
-      foreach {value side} [list $x1 -2 $y1 -2 $x2 2 $y2 2] {
-        lappend box [expr {round(($value + $side) * $dbu)}]
-      }
-      if {[lsearch -exact [check_boxes [list $box] $file.box] $marker] >= 0} {
-        lappend kept $marker
-      }
-    }
   } else {
     set step [expr {30 * $dbu}]
-    set grids {}
-    foreach shift [list 0 [expr {$step / 2}]] {
-      set boxes {}
-      for {set x [expr {[$die xMin] - $shift}]} {$x < [$die xMax]} {incr x $step} {
-        for {set y [expr {[$die yMin] - $shift}]} {$y < [$die yMax]} {incr y $step} {
-          lappend boxes [list [expr {max($x, [$die xMin])}] [expr {max($y, [$die yMin])}] \
-            [expr {min($x + $step, [$die xMax])}] [expr {min($y + $step, [$die yMax])}]]
+    set boxes {}
+    for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} {
+      for {set y [$die yMin]} {$y < [$die yMax]} {incr y $step} {
+        lappend boxes [list $x $y [expr {min($x + $step, [$die xMax])}] [expr {min($y + $step, [$die yMax])}]]
+      }
+    }
+  }
+  set found [check_boxes $boxes $file.box]
+
+  # A box centred on one marker settles every marker near its centre
+  set kept {}
+  set open $found
+  while {[llength $open] > 0} {
+    lassign [lindex $open 0] type layer nets x1 y1 x2 y2
+    set box [list [expr {round(($x1 - 2) * $dbu)}] [expr {round(($y1 - 2) * $dbu)}] \
+      [expr {round(($x2 + 2) * $dbu)}] [expr {round(($y2 + 2) * $dbu)}]]
+    set again [check_boxes [list $box] $file.box]
+    set left {}
+    foreach marker $open {
+      lassign $marker type layer nets u1 v1 u2 v2
+      if {$u1 >= $x1 - 0.5 && $v1 >= $y1 - 0.5 && $u2 <= $x2 + 0.5 && $v2 <= $y2 + 0.5} {
+        if {[lsearch -exact $again $marker] >= 0} {
+          lappend kept $marker
         }
-      }
-      lappend grids [check_boxes $boxes $file.box]
-    }
-    set found [lsort -unique [concat {*}$grids]]
-    foreach marker [lindex $grids 0] {
-      if {[lsearch -exact [lindex $grids 1] $marker] >= 0} {
-        lappend kept $marker
+      } else {
+        lappend left $marker
       }
     }
+    set open $left
   }
 
   set channel [open $file w]
