@@ -497,7 +497,7 @@ repaired r07 database, 35 endpoints at FF lay below 10 ps, 278 below 12 ps,
 Repair                        Setup margin   Hold margin
 ============================  =============  ===========
 Global route                  10 ps          12 ps
-ECO on extracted parasitics   3 ps           3 ps
+ECO on extracted parasitics   3 ps           5 ps
 ============================  =============  ===========
 
 At global route, register paths need 11.6 ps. The input ports would need
@@ -509,8 +509,10 @@ reference error, and the ports' remaining loss is left to the ECO stage.
 Setup keeps its 10 ps although no path near its limit lost any, because the
 route stage's own routes were not the ones we measured. An ECO stage that
 reads the extracted parasitics before the constraints sees the sign-off
-figures within 1.0 ps. Its 3 ps also cover the new wires of the repaired
-nets.
+figures within 1.0 ps. Its margins also cover the new wires of the
+repaired nets, and the hold margin has 2 ps more for the TT corner, which
+sign-off checks and the flow does not time (r07 read +4.6 ps there against
++2.3 ps at FF).
 
 Sign-off and RTL freeze
 -----------------------

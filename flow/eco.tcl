@@ -152,6 +152,7 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # Extracted parasitics for each corner
 read_spef -corner slow $reports/5_eco_before.spef
 read_spef -corner fast $reports/5_eco_before.spef
+read_sdc constraints/exshaw_nlf.sdc
 report_slack_summary $summary "Routed, extracted, before the ECO"
 
 # Pins of every net and the master, place and orientation of every cell,
@@ -180,13 +181,14 @@ foreach inst [$block getInsts] {
   dict set insts_before [$inst getName] [inst_state $inst]
 }
 
-# Repair. The margins cover the gap between the flow's extraction and
-# the sign-off command's.
+# Repair. With the constraints read on the extracted parasitics the flow
+# lies within 1 ps of sign-off at SS and FF, and the margins also cover
+# the new wires and, for hold, the TT corner, which the flow does not time.
 set_placement_padding -global -left 1 -right 1
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 3 -repair_tns 100
+repair_timing -hold -hold_margin 5
 
 # Only new and resized cells are legalized. Every other placed cell is
 # locked, so that its wires stay valid.
@@ -361,5 +363,6 @@ file rename -force $out/5_eco_check.odb $out/5_eco.odb
 # Timing on the new wires
 read_spef -corner slow $reports/5_eco_after.spef
 read_spef -corner fast $reports/5_eco_after.spef
+read_sdc constraints/exshaw_nlf.sdc
 report_slack_summary $summary "Routed, extracted, after the ECO"
 report_area_summary $summary
