@@ -32,8 +32,9 @@ gds: $(OUT)/6_final.gds
 # own checks on the routed database. A missed item that is on the pending
 # list leaves the verdict open, and any other miss stops make.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
+SIGNOFF_ARGS ?=
 signoff: views
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) checks CHECK_ODB=$(OUT)/6_final.odb CHECK_SPEF=$(OUT)/6_final.spef
 
 # Inputs of each stage, hashed by content. The checkout's dates change

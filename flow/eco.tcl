@@ -1,5 +1,6 @@
-# ECO on the routed database: repair with extracted parasitics, then route
-# again only the nets whose pins changed
+# ECO on the routed database: timing repair with extracted parasitics by
+# threshold-voltage swaps, a routing check as sign-off makes it, and a new
+# route of the nets of any marker that the check confirms
 source flow/setup.tcl
 source flow/reports.tcl
 
@@ -22,25 +23,46 @@ proc read_markers {file} {
   return $markers
 }
 
-# Routing check of one written database, in a session of its own that
-# reads it as the sign-off check does. The router's own count of r07 was
-# 0 while such a check found a marker. Over the whole die at once the
-# checker took over 26 GB, so it runs in 30 um boxes, or in the boxes
-# given. It reports false markers on the edges of its tiles (on r07's
-# database 420 of 421 lay within 40 nm of a line of the 7-gcell grid, and
-# a second grid of boxes shifted by half a box found them all again), so
-# each marker is checked again in a box centred on it and kept only if it
-# is found there too.
-if {[info exists ::env(ECO_CHECK_ODB)]} {
-  set file $::env(ECO_CHECK_FILE)
-  read_db $::env(ECO_CHECK_ODB)
-  set_routing_layers -signal M2-M7 -clock M4-M7
+proc write_markers {file markers} {
+  set channel [open $file w]
+  foreach marker $markers {
+    lassign $marker type layer nets x1 y1 x2 y2
+    puts $channel "violation type: $type"
+    puts $channel "\tsrcs: [lmap net $nets {string cat net: $net}]"
+    puts $channel "\tbbox = ($x1, $y1) - ($x2, $y2) on Layer $layer"
+  }
+  close $channel
+}
+
+# Session of its own on a written database, which it never writes back:
+# extraction, or the routing check. Extraction orders every wire again
+# and drops the router's patches.
+#
+# The router's own count of run r07 was 0 while the sign-off check found
+# a marker, so the check reads the written database afresh. Over the whole
+# die at once the checker took over 26 GB, so it runs in 30 um boxes, or in
+# the boxes given. It reports false markers on the lines of its 7-gcell
+# tiles (420 of 421 on r07's routed database, and a second grid of boxes
+# shifted by half a box found them all again), so each marker is checked
+# again in a box centred on it and kept only if it is found there too.
+if {[info exists ::env(ECO_ODB)]} {
+  read_db $::env(ECO_ODB)
   set block [ord::get_db_block]
+
+  if {[info exists ::env(ECO_SPEF)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    exit
+  }
+
+  set_routing_layers -signal M2-M7 -clock M4-M7
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
+  set file $::env(ECO_MARKERS)
 
   # The checker reads the design again for every box, guides included,
-  # which it does not need. This session writes nothing back.
+  # which it does not need
   foreach net [$block getNets] {
     $net clearGuides
   }
@@ -55,8 +77,8 @@ if {[info exists ::env(ECO_CHECK_ODB)]} {
     return [lsort -unique $found]
   }
 
-  if {[info exists ::env(ECO_CHECK_BOXES)]} {
-    set channel [open $::env(ECO_CHECK_BOXES)]
+  if {[info exists ::env(ECO_BOXES)]} {
+    set channel [open $::env(ECO_BOXES)]
     set boxes [split [string trim [read $channel]] \n]
     close $channel
   } else {
@@ -91,38 +113,26 @@ if {[info exists ::env(ECO_CHECK_ODB)]} {
     }
     set open $left
   }
-
-  set channel [open $file w]
-  foreach marker $kept {
-    lassign $marker type layer nets x1 y1 x2 y2
-    puts $channel "violation type: $type"
-    puts $channel "\tsrcs: [lmap net $nets {string cat net: $net}]"
-    puts $channel "\tbbox = ($x1, $y1) - ($x2, $y2) on Layer $layer"
-  }
-  close $channel
-  puts "Routing check of $::env(ECO_CHECK_ODB): [llength $found] markers in boxes, [llength $kept] kept"
-
-  # Extraction orders every wire again and drops the router's patches,
-  # so it runs here, where nothing is written back
-  if {[info exists ::env(ECO_SPEF)]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::env(ECO_SPEF)
-  }
+  write_markers $file $kept
+  puts "Routing check of $::env(ECO_ODB): [llength $found] markers in boxes, [llength $kept] kept"
   exit
 }
 
-proc check_routing {odb file spef {boxes {}}} {
-  set variables [list ECO_CHECK_ODB=$odb ECO_CHECK_FILE=$file ECO_SPEF=$spef]
+proc run_session {odb log variables} {
+  exec env ECO_ODB=$odb {*}$variables openroad -no_init -no_splash -exit \
+    -threads $::env(THREADS) -log $log flow/eco.tcl > /dev/null 2>@1
+}
+
+proc check_routing {odb file {boxes {}}} {
+  set variables [list ECO_MARKERS=$file]
   if {$boxes ne ""} {
     set boxes_file [file rootname $file].boxes
     set channel [open $boxes_file w]
     puts $channel [join $boxes \n]
     close $channel
-    lappend variables ECO_CHECK_BOXES=$boxes_file
+    lappend variables ECO_BOXES=$boxes_file
   }
-  exec env {*}$variables openroad -no_init -no_splash -exit \
-    -threads $::env(THREADS) -log [file rootname $file].log flow/eco.tcl > /dev/null 2>@1
+  run_session $odb [file rootname $file].log $variables
   return [read_markers $file]
 }
 
@@ -132,237 +142,219 @@ file mkdir $reports
 set summary $reports/5_eco_summary.txt
 file delete $summary
 
-# Markers that the route stage left, seen as sign-off sees them, and the
-# routed database's parasitics. The markers' nets are routed again with
-# the changed ones.
-set route_markers [check_routing $out/5_route.odb $reports/5_eco_markers_before.rpt $reports/5_eco_before.spef]
+# Extracted parasitics of the routed database
+run_session $out/5_route.odb $reports/5_eco_extraction.log [list ECO_SPEF=$reports/5_eco.spef]
 
 set ::clock_tree_built 1
 open_stage $out/5_route.odb
-set_dont_use $dont_use
-unset_dont_use {*/HB*xp67_ASAP7_75t_*}
 set block [ord::get_db_block]
-
-# Layers and adjustments as in the route stage
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.2
-
-# Extracted parasitics for each corner
-read_spef -corner slow $reports/5_eco_before.spef
-read_spef -corner fast $reports/5_eco_before.spef
+read_spef -corner slow $reports/5_eco.spef
+read_spef -corner fast $reports/5_eco.spef
 read_sdc constraints/exshaw_nlf.sdc
 report_slack_summary $summary "Routed, extracted, before the ECO"
 
-# Pins of every net and the master, place and orientation of every cell,
-# to find afterwards what the repair changed
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# Timing repair by threshold-voltage swaps. The flavors of a cell share
+# its outline and pins, so a swap leaves every wire as it is. A buffer or
+# a gate in new places would need the router, which on this database
+# routes again every net whose pins it must reach, as run r07 showed.
+# With the constraints read on the extracted parasitics the flow lies
+# within 1 ps of sign-off at SS and FF. The margins also cover, for hold,
+# the TT corner, which the flow does not time.
+set setup_margin 3.0
+set hold_margin 5.0
+
+proc flavor {inst} {
+  set master [get_property $inst ref_name]
+  if {[regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base vt]
+      && ![regexp {^(DFF|SDF|ICG|TAP|FILL|TIE)} $base]} {
+    return [list $base $vt]
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
+  return {}
 }
 
-proc inst_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+proc swap {inst vt} {
+  lassign [flavor $inst] base
+  replace_cell [get_full_name $inst] ${base}_ASAP7_75t_$vt
+  lappend ::swaps [list [get_full_name $inst] $base $vt]
 }
 
-set nets_before [dict create]
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [net_pins $net]
-}
-set insts_before [dict create]
-foreach inst [$block getInsts] {
-  dict set insts_before [$inst getName] [inst_state $inst]
-}
-
-# Repair. With the constraints read on the extracted parasitics the flow
-# lies within 1 ps of sign-off at SS and FF, and the margins also cover
-# the new wires and, for hold, the TT corner, which the flow does not time.
-set_placement_padding -global -left 1 -right 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 3 -repair_tns 100
-repair_timing -hold -hold_margin 5
-
-# Only new and resized cells are legalized. Every other placed cell is
-# locked, so that its wires stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $insts_before $name]} {
-    continue
-  }
-  if {[lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins changed, or that reach a new, resized or moved cell
-set changed_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set changed_nets $name $net
-  }
-}
-set changed_insts 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [inst_state $inst]} {
-    continue
-  }
-  incr changed_insts
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
+# Output pins of the data part of the worst path to each endpoint below
+# the margin, taken out of the paths found, since a swap invalidates
+# those. A path lists its pins from the endpoint back, and the pins past
+# the launching flop's output belong to the clock tree, which stays as it
+# is.
+proc failing_paths {min_max margin} {
+  set paths {}
+  foreach scene {slow fast} {
+    foreach end [find_timing_paths -path_delay $min_max -scenes $scene \
+      -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set pins {}
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        if {[regexp {^(DFF|SDF|ICG)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+          break
+        }
+        lappend pins $pin
+      }
+      lappend paths $pins
     }
   }
+  return $paths
 }
-set removed_insts 0
-dict for {name state} $insts_before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed_insts
-  }
-}
-set repaired_nets [dict size $changed_nets]
-foreach marker $route_markers {
-  foreach name [lindex $marker 2] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      dict set changed_nets $name $net
+
+# Hold: on each path below the margin, the LVT cell with the most setup
+# slack at its output becomes RVT, which is slower at both corners. A
+# cell needs 60 ps of setup slack to take the swap.
+set swaps {}
+for {set round 0} {$round < 10} {incr round} {
+  set swapped 0
+  foreach path [failing_paths min $hold_margin] {
+    set best ""
+    set best_slack 60.0
+    foreach pin $path {
+      set inst [get_cells -of_objects $pin]
+      if {[lindex [flavor $inst] 1] ne "L"} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack > $best_slack} {
+        set best $inst
+        set best_slack $slack
+      }
+    }
+    if {$best ne ""} {
+      swap $best R
+      incr swapped
     }
   }
+  if {$swapped == 0} {
+    break
+  }
 }
+set hold_swaps [llength $swaps]
 
-# Changed nets lose their wires and get new guides. Every other net keeps
-# its wires and loses its guides: the routed database still holds the
-# guides of every net, and the detailed router routes each net that has
-# guides once more, on top of the wires that it keeps.
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-global_connect
-set kept_wires [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $changed_nets $name]} {
-    continue
-  }
-  $net clearGuides
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    dict set kept_wires $name [drt::route_layer_lengths $wire]
-  }
-}
-
-# Detailed route of the changed nets
-set router_markers "not run, no net changed"
-if {[dict size $changed_nets] > 0} {
-  detailed_route \
-    -output_drc $reports/5_eco_drc.rpt \
-    -droute_end_iter 20 \
-    -verbose 1
-  set router_markers [drt::detailed_route_num_drvs]
-}
-
-# Nets that kept their wires but were routed again all the same
-set rerouted [dict keys $changed_nets]
-dict for {name lengths} $kept_wires {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [drt::route_layer_lengths $wire] ne $lengths} {
-    lappend rerouted $name
-  }
-}
-set moved_wires [expr {[llength $rerouted] - [dict size $changed_nets]}]
-
-# Boxes around every net whose wires changed, merged where they overlap.
-# The whole die was checked before, so markers can only be new there.
-set dbu [$block getDbUnitsPerMicron]
-set margin [expr {3 * $dbu}]
-set boxes {}
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set area [$net getTermBBox]
-  set box [list [expr {[$area xMin] - $margin}] [expr {[$area yMin] - $margin}] \
-    [expr {[$area xMax] + $margin}] [expr {[$area yMax] + $margin}]]
-  foreach guide [$net getGuides] {
-    set area [$guide getBox]
-    lassign $box x1 y1 x2 y2
-    set box [list [expr {min($x1, [$area xMin] - $margin)}] [expr {min($y1, [$area yMin] - $margin)}] \
-      [expr {max($x2, [$area xMax] + $margin)}] [expr {max($y2, [$area yMax] + $margin)}]]
-  }
-  set merged {}
-  foreach other $boxes {
-    lassign $box x1 y1 x2 y2
-    lassign $other u1 v1 u2 v2
-    if {$u1 <= $x2 && $x1 <= $u2 && $v1 <= $y2 && $y1 <= $v2} {
-      set box [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
-    } else {
-      lappend merged $other
+# Setup: on each path below the margin, the cell with the most hold slack
+# at its output goes one flavor faster, RVT to LVT or LVT to SLVT. A cell
+# needs 20 ps of hold slack to take the swap.
+for {set round 0} {$round < 10} {incr round} {
+  set swapped 0
+  foreach path [failing_paths max $setup_margin] {
+    set best ""
+    set best_slack 20.0
+    foreach pin $path {
+      set inst [get_cells -of_objects $pin]
+      if {[lindex [flavor $inst] 1] ni {L R}} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack > $best_slack} {
+        set best $inst
+        set best_slack $slack
+      }
+    }
+    if {$best ne ""} {
+      swap $best [expr {[lindex [flavor $best] 1] eq "R" ? "L" : "SL"}]
+      incr swapped
     }
   }
-  set boxes [lappend merged $box]
+  if {$swapped == 0} {
+    break
+  }
 }
-
-# The database is written before the final check and any report
-write_db $out/5_eco_check.odb
-set final_markers [check_routing $out/5_eco_check.odb $reports/5_eco_markers_after.rpt \
-  $reports/5_eco_after.spef $boxes]
 
 set channel [open $summary a]
-puts $channel [format "Repair: %d cells new, resized or moved, %d removed, %d nets changed" \
-  $changed_insts $removed_insts $repaired_nets]
-puts $channel "Markers left by the route stage: [llength $route_markers]"
-puts $channel "Nets routed again: [dict size $changed_nets], nets that kept their wires but were changed: $moved_wires"
-puts $channel "Detailed route markers: $router_markers"
-puts $channel "Markers of the final check: [llength $final_markers]"
-
-# Routed length of signal and clock nets by layer. dbWire length does not
-# give it.
-utl::redirectStringBegin
-report_wire_length -summary -detailed_route
-set layer_lengths [utl::redirectStringEnd]
-set wire_length 0.0
-foreach {line length} [regexp -all -inline -line {^M\d+\s+([0-9.]+)um} $layer_lengths] {
-  set wire_length [expr {$wire_length + $length}]
+puts $channel "Swaps for hold: $hold_swaps, for setup: [expr {[llength $swaps] - $hold_swaps}]"
+foreach item $swaps {
+  puts $channel "  [join $item { }]"
 }
-puts $channel [format "Wire length: %.0f um" $wire_length]
-puts $channel $layer_lengths
 close $channel
 
-# A few markers are left to the sign-off routing check, which names them,
-# as in the route stage. Many stop the flow.
-if {[llength $final_markers] > 50} {
-  error "ECO routing ends with [llength $final_markers] markers, see $reports/5_eco_markers_after.rpt"
+# Slack after the swaps, from the worst paths. The worst slack that the
+# timer keeps by endpoint still held a setup miss of -1,031.7 ps at SS
+# after the swaps on run r07's database, where no path of the design
+# showed it.
+set channel [open $summary a]
+puts $channel "Routed, extracted, after the swaps, worst paths"
+puts $channel [format "%-6s %12s %12s" corner setup_wns hold_wns]
+foreach scene {slow fast} {
+  set values {}
+  foreach side {max min} {
+    set worst 1e9
+    foreach end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [$end slack] * 1e12)}]
+    }
+    lappend values $worst
+  }
+  puts $channel [format "%-6s %12.1f %12.1f" $scene {*}$values]
 }
-file rename -force $out/5_eco_check.odb $out/5_eco.odb
+puts $channel ""
+close $channel
+write_db $out/5_eco_swapped.odb
 
-# Timing on the new wires
-read_spef -corner slow $reports/5_eco_after.spef
-read_spef -corner fast $reports/5_eco_after.spef
-read_sdc constraints/exshaw_nlf.sdc
-report_slack_summary $summary "Routed, extracted, after the ECO"
-report_area_summary $summary
+# Routing check of the whole die
+set markers [check_routing $out/5_eco_swapped.odb $reports/5_eco_markers.rpt]
+set channel [open $summary a]
+puts $channel "Markers of the routing check: [llength $markers]"
+close $channel
+
+# Nets of confirmed markers lose their wires and are routed again on
+# their own guides. Every other net keeps its wires and loses its guides,
+# because the router routes again each net that has guides, on top of the
+# wires that it keeps. Where the router fails, the stage keeps the
+# database as it was before.
+set result swapped
+if {[llength $markers] > 0} {
+  set marker_nets [dict create]
+  foreach marker $markers {
+    foreach name [lindex $marker 2] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set marker_nets $name $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $marker_nets [$net getName]]} {
+      $net clearGuides
+    }
+  }
+  dict for {name net} $marker_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  if {[catch {
+    detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
+  } message]} {
+    set channel [open $summary a]
+    puts $channel "Detailed route of [dict size $marker_nets] marker nets failed: $message"
+    close $channel
+  } else {
+    # Check again around every net that was routed again
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {3 * $dbu}]
+    set boxes {}
+    dict for {name net} $marker_nets {
+      set area [$net getTermBBox]
+      lappend boxes [list [expr {[$area xMin] - $margin}] [expr {[$area yMin] - $margin}] \
+        [expr {[$area xMax] + $margin}] [expr {[$area yMax] + $margin}]]
+    }
+    write_db $out/5_eco_rerouted.odb
+    set rerouted_markers [check_routing $out/5_eco_rerouted.odb $reports/5_eco_markers_after.rpt $boxes]
+    set channel [open $summary a]
+    puts $channel "Nets routed again: [dict size $marker_nets], router markers [drt::detailed_route_num_drvs],\
+      markers of the check around them: [llength $rerouted_markers]"
+    close $channel
+    if {[llength $rerouted_markers] < [llength $markers]} {
+      set result rerouted
+    }
+  }
+}
+file rename -force $out/5_eco_$result.odb $out/5_eco.odb
+set channel [open $summary a]
+puts $channel "Written: 5_eco.odb from 5_eco_$result.odb"
+close $channel
