@@ -412,8 +412,15 @@ r05).
 
 The clock enters on the north edge. The SRAM clock pins join the register
 tree after clock tree synthesis, so that the macros are not clocked early.
+The tree builder evens out each clock-gate branch but leaves whole branches
+30 to 55 ps apart, so after it the flow delays every branch, and every leaf,
+that arrives more than 12 ps before the latest branch with a buffer in
+front of its gate or its registers. That took the skew at SS from 90 ps to
+33 ps at the clock-tree stage (run r08).
 LVT is the first flavor, used for flops and clock buffers, and RVT and SLVT
-are allowed, with SLVT at most 28% of the cells.
+are allowed, with SLVT at most 28% of the cells. The ECO stage after routing
+mends the last setup and hold misses by swapping a cell's flavor, which
+keeps its outline and pins and so every wire.
 
 Budgets
 -------
@@ -523,12 +530,18 @@ and there is no partition below it whose views would have to be checked
 against it. The flow repairs setup at SS and hold at FF, and the sign-off
 command then times every mode at every corner.
 
-Synthesis keeps every RTL register as a flop of the same name. It runs
-without FSM recoding, and with don't-care optimization off, so that a flop
-whose input is constant is kept rather than replaced by its value. The final
-netlist can then be proved equal to the RTL register by register. This costs
-about 2,000 cells (53,348 against 51,341 at synthesis) and 124 flops.
+Synthesis keeps the name of every RTL register on its flops and runs
+without FSM recoding, so that the final netlist can be proved equal to the
+RTL register by register. It runs the stock optimizations otherwise, so a
+flop whose input is constant is replaced by its value. Three register
+fields that never change were narrowed in the RTL after the freeze, with
+the synthesis report as the reason: the walker's ``row_up`` (a six-bit
+value in nine bits), the packer's count and first-edge flag (bits that two
+lanes never set), and the top sum bit of the xy, yz and xz products, which
+is always 1. Together with the constant carry bits that synthesis removes,
+this took 128 flops and 1,711 cells out of the netlist (53,342 to 51,631 at
+synthesis, run r08).
 
-The RTL is frozen at commit 8b16902, the last change to ``rtl/``. A later
+The RTL is frozen at commit 6015ca1, the last change to ``rtl/``. A later
 RTL change needs a reason from a report, a review or a failing test, and is
 recorded with that reason.
