@@ -18,12 +18,19 @@ set dbu [$block getDbUnitsPerMicron]
 
 source flow/scan_swap.tcl
 
-# Die from the synthesized area, scan flops included. Taps and endcaps
-# come to about 0.4% of the core, and 0.5% is set aside for them.
-set utilization 0.54
-set aspect_ratio 1.4
+# Outline, fixed at RTL freeze. It was sized in run r07 from that
+# netlist's area at 54% utilization and 1.4:1, and it stays as it is,
+# because the level above places the monitor and both neighbors against
+# it. Deriving it again from a smaller netlist shrank it to 179.928 x
+# 128.520 um in run r08.
+set die_width 181.494
+set die_height 129.600
 set core_margin 1.08
-set tap_share 0.005
+set m $core_margin
+set core_width [expr {$die_width - 2 * $m}]
+set core_height [expr {$die_height - 2 * $m}]
+
+# Utilization at synthesis, for the record
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,22 +42,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-
-# Die height H solves (1.4 H - 2 m)(H - 2 m) = core area. The core is then
-# snapped to whole rows and sites.
-set m $core_margin
-set a $aspect_ratio
-set b [expr {-2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_area}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set row_height 0.270
-set site_width 0.054
-set core_height [expr {round(($height - 2 * $m) / $row_height) * $row_height}]
-set core_width [expr {round(($a * $height - 2 * $m) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $m}]
-set die_height [expr {$core_height + 2 * $m}]
-puts [format "Area: cells %.1f um2, macros %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
+puts [format "Area: cells %.1f um2, macros %.1f um2, %.1f%% of the core" $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "Die: %.3f x %.3f um" $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
