@@ -9,28 +9,36 @@ the north edge, and the scan ports sit on the south edge. The function,
 number formats and edge record are in the Exshaw-NLF specification, and the
 ports, registers and protocols in the Exshaw-NLF interface specification.
 
-Every figure below names the run that made it, at present run r07 (flow of
-commit e54f14c, RTL of 8b16902). Run r07 is not signed off. Its sign-off run
-failed two items by a small margin, a hold miss of 0.7 ps at SS on
-``edge_i_ready`` and one M3 corner-spacing marker, and neither has been
-repaired yet. The SRAM views are typical only, so every figure that rests on
-them is an estimate and is marked as such.
+Every figure below names the run that made it, at present run r08 (RTL of
+6015ca1). Run r08 is not signed off. Its sign-off run ended SIGNOFF FAIL on
+three items, and all three are rows of the pending list
+(``signoff/pending``) for misses of run r07 that run r08 no longer has: the
+hold miss at SS in func and in shift, and the M3 corner-spacing marker. The
+command fails a row under which nothing fails until the row is removed.
+Every other item passed, with setup and hold met at every corner in both
+modes and no routing marker. The SRAM views are typical only, so every
+figure that rests on them is an estimate and is marked as such.
 
 Outline and placement
 ---------------------
 
-The outline is a rectangle with its origin at the south-west corner. It has
-been fixed since the RTL freeze.
+The outline is a rectangle with its origin at the south-west corner. The
+floorplan sizes it from the synthesized netlist, so it follows the netlist
+of each run. Run r08's netlist is 1,711 cells smaller than that of r07, and
+its outline is 1.566 um narrower and 1.080 um lower than r07's 181.494 x
+129.600 um. The top level must take the outline from the abstract of the
+run it integrates. The project's floorplan check still holds the outline to
+r07's and fails on run r08 for this reason alone.
 
 =======================  ===================================  ====
 Figure                   Value                                Run
 =======================  ===================================  ====
-Outline                  181.494 x 129.600 um                 r07
-Core                     1.080 to 180.414 um by 1.080 to      r07
-                         128.520 um
-Area                     23,521.6 um^2                        r07
-Placed cells             55,676 and six SRAM macros           r07
-Utilization              55.7%                                r07
+Outline                  179.928 x 128.520 um                 r08
+Core                     1.080 to 178.848 um by 1.080 to      r08
+                         127.440 um
+Area                     23,124.3 um^2                        r08
+Placed cells             54,337 and six SRAM macros           r08
+Utilization              56.0%                                r08
 =======================  ===================================  ====
 
 Every instance should be placed in R0. MY would put the load port on the
@@ -52,7 +60,9 @@ pin on a track of a top level that uses the same offsets. For example:
    place_macro -macro_name u_nlf_3 -location {249.600 172.800} -orientation R0
 
 On a trial top level of 480 x 320 um in OpenROAD, with the abstract of run
-r07, these lines placed the four instances as written.
+r07, these lines placed the four instances as written. The trial was not
+repeated with the abstract of run r08, whose outline is smaller, so the
+same origins leave more room between the instances.
 
 Pins
 ----
@@ -62,7 +72,7 @@ committed pin-order files, and alternate between two layers starting with
 the lower one. Every pin shape reaches 0.240 um into the outline from the
 edge. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7.
 
-.. list-table:: Pins by edge (run r07)
+.. list-table:: Pins by edge (run r08)
    :header-rows: 1
 
    * - Edge
@@ -76,15 +86,15 @@ edge. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7.
      - Load port
      - 66
      - M4, M6
-     - y 87.900 to 126.224
-     - 0.590 (0.548 to 0.628)
+     - y 87.852 to 125.136
+     - 0.574 (0.524 to 0.628)
      - |pins_west|
    * - East
      - Edge port
      - 247
      - M4, M6
-     - y 3.228 to 79.548
-     - 0.310 (0.260 to 0.364)
+     - y 3.228 to 78.492
+     - 0.306 (0.252 to 0.356)
      - |pins_east|
    * - North
      - Register port, clocks, resets
@@ -97,8 +107,8 @@ edge. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7.
      - Scan
      - 18
      - M5, M7
-     - x 60.876 to 175.056
-     - 6.716 (6.668 to 6.732)
+     - x 60.828 to 173.520
+     - 6.629 (6.588 to 6.660)
      - |pins_south|
 
 The pitch is the span that the pin script gives the edge divided by its pin
@@ -106,7 +116,8 @@ count. Each
 pin is centered on the nearest track of its layer, so the distance between
 neighbors varies within the range in parentheses. On one layer the pins are
 twice the pitch apart. The spans, layers and spacings were measured on the
-routed database of run r07.
+routed database of run r08. The west, east and south spans moved from
+run r07 with the outline and the macros, and the north span did not.
 
 The order files list one port bit a line. On the west and east edges the
 order runs from south to north, and on the north and south edges from west
@@ -128,32 +139,32 @@ reg_rst_n    North  M5     x 3.468
 reg_clk      North  M7     x 4.304
 rst_n        North  M7     x 66.320
 clk          North  M5     x 67.116
-scan_en      South  M5     x 60.876
-scan_mode    South  M7     x 67.600
+scan_en      South  M5     x 60.828
+scan_mode    South  M7     x 67.472
 ===========  =====  =====  =================
 
 Power
 -----
 
 The block's supply pins are its M9 straps, which run north to south over
-the whole core. A VSS strap and a VDD strap form a pair every 10.8 um, and
-the last VSS strap has no VDD partner. No signal of the block goes above M7,
-and the block has no M8 straps.
+the whole core. In run r08 a VSS strap and a VDD strap form a pair every
+10.8 um, 16 pairs in all. No signal of the block goes above M7, and the
+block has no M8 straps. Its only M8 shapes are the via landings under the
+M9 straps.
 
 ====  ======  ======================  =====  =====  =======================
 Net   Straps  First strap, x (um)     Pitch  Width  Extent, y (um)
 ====  ======  ======================  =====  =====  =======================
-VSS   17      6.180 to 6.780          10.8   0.600  1.071 to 128.529
-VDD   16      7.380 to 7.980          10.8   0.600  1.071 to 128.529
+VSS   16      6.180 to 6.780          10.8   0.600  1.071 to 127.449
+VDD   16      7.380 to 7.980          10.8   0.600  1.071 to 127.449
 ====  ======  ======================  =====  =====  =======================
 
-The abstract covers M1 to M9 over the whole outline, so the top level
-cannot run its own M9 across the block. It lands on the straps from above,
-with horizontal straps on the Pad layer and V9 vias. It must reach every
-strap of both nets, because the block's IR-drop figure takes all 33 straps
-as ideal supplies. The drop along the straps from the top level's vias is
-therefore part of the top level's share. For example, with OpenROAD's grid
-generator:
+The straps are the only M9 shapes of the abstract, which has no M9
+obstruction. The top level lands on them from above, with horizontal straps
+on the Pad layer and V9 vias. It must reach every strap of both nets,
+because the block's IR-drop figure takes all 32 straps as ideal supplies.
+The drop along the straps from the top level's vias is therefore part of the
+top level's share. For example, with OpenROAD's grid generator:
 
 .. code-block:: tcl
 
@@ -162,32 +173,34 @@ generator:
    define_pdn_grid -name nlf -macro -cells exshaw_nlf -voltage_domains CORE
    add_pdn_connect -grid nlf -layers {M9 Pad}
 
-On the trial top level above, these lines put 96 V9 via arrays on the VDD
-straps of each instance and about 110 on its VSS straps. The widths and
-pitch of the Pad straps are the top level's choice.
+On the trial top level above, with the abstract of run r07 (16 VDD and 17
+VSS straps), these lines put 96 V9 via arrays on the VDD straps of each
+instance and about 110 on its VSS straps. This was not repeated with run
+r08's abstract. The widths and pitch of the Pad straps are the top level's
+choice.
 
 The static IR drop inside the block is within the specification's 3% per
 rail with most of it to spare. In a hierarchy the drops add, so the chip's
 grid down to the M9 straps may use only what the chip's budget leaves after
 the block's share.
 
-.. list-table:: Power and IR drop of one instance (run r07, estimates)
+.. list-table:: Power and IR drop of one instance (run r08, estimates)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the sustained workload, TT
-     - 42.71 mW, of which 26.62 mW in the SRAMs
+     - 42.55 mW, of which 26.62 mW in the SRAMs
    * - IR drop, VDD
-     - 0.88% (6.19 mV of 0.70 V), worst at (66.474, 109.890) um
+     - 0.60% (4.19 mV of 0.70 V), worst at (66.474, 121.770) um
    * - IR drop, VSS
-     - 0.70% (4.88 mV), worst at (66.960, 112.860) um
+     - 0.69% (4.82 mV), worst at (66.474, 121.500) um
    * - Limit per rail
      - 3%
 
 The SRAM power is the specification's 1.5 mW for each bank, 2.0 mW for the
 interpolation table and 0.6 mW for the cell table, so both power and IR
-drop are estimates. Four instances draw about 171 mW on this workload.
+drop are estimates. Four instances draw about 170 mW on this workload.
 
 Monitor keep-out
 ----------------
@@ -198,26 +211,28 @@ instance, a fifth of the outline height on a side, centered 55% across and
 any net on M1 to M4. The block's signal wires on M5 to M7, its M5 and M6
 power mesh and its M9 straps may cross the square.
 
-.. list-table:: Keep-out (run r07, um from the block's origin)
+.. list-table:: Keep-out (run r08, um from the block's origin)
    :header-rows: 1
 
    * - Item
      - x
      - y
-   * - Monitor square, side 25.92
-     - 86.862 to 112.782
-     - 38.880 to 64.800
+   * - Monitor square, side 25.704
+     - 86.108 to 111.812
+     - 38.556 to 64.260
    * - No rows or cells
-     - 86.832 to 112.806
-     - 38.610 to 65.070
+     - 86.076 to 111.834
+     - 38.340 to 64.530
    * - No wires on M1 to M4
-     - 86.862 to 112.782
-     - 38.646 to 65.034
+     - 86.108 to 111.812
+     - 38.376 to 64.494
 
-The top level may place the monitor in the square and wire it there on M1
-to M4. The abstract |lef| leaves the square open on M1 to M4 and blocks
-those layers everywhere else. On M5 to M8 it carries the block's own wires
-as obstructions, so the level above can route over the block, the square
+The last row is the block's routing obstruction on M1 to M4, and every wire
+of the block on those layers lies outside it. The top level may place the
+monitor in the square and wire it there on M1 to M4. The abstract |lef|
+leaves exactly that obstruction's area open on M1 to M4 and blocks those
+layers everywhere else. On M5 to M8 it carries the block's own wires as
+obstructions, so the level above can route over the block, the square
 included, only in the tracks that they leave free.
 
 Clocks
@@ -248,12 +263,15 @@ needs no phase relation between them and times no path between them.
 
 The clock tree starts at each clock pin. The table gives the insertion delay
 of the rising edge to the register and SRAM clock pins. The earliest and
-latest pins were measured with OpenSTA on the routed database, the sign-off
-parasitics of the corner and the func constraints, including their 5% OCV
-derate. The mean is the sign-off command's, the midway latency averaged over
-the registers, and it is the reference of the port budgets below.
+latest pins were measured with OpenSTA on the routed database
+(``6_final.odb``) and its ``6_final.spef``, one corner to a session, with
+the SPEF read before the func constraints, including their 5% OCV derate. In
+run r08 that SPEF differs from the sign-off command's parasitics of every
+corner only in its date line. The mean is the sign-off command's, the midway
+latency averaged over the registers, and it is the reference of the port
+budgets below.
 
-.. list-table:: Clock insertion delay (run r07, ps)
+.. list-table:: Clock insertion delay (run r08, ps)
    :header-rows: 1
 
    * - Clock
@@ -264,44 +282,47 @@ the registers, and it is the reference of the port budgets below.
      - Liberty min / max
    * - clk
      - SS
-     - 275.8
-     - 352.2
-     - 425.0 (bank 0 clock pin, estimate)
-     - 226.4 / 336.3
+     - 303.7
+     - 348.6
+     - 401.8 (bank 2 clock pin, estimate)
+     - 253.8 / 307.9
    * - clk
      - FF
-     - 161.8
-     - 206.6
-     - 256.2
-     - 147.0 / 219.2
+     - 177.2
+     - 202.8
+     - 235.6 (bank 2 clock pin, estimate)
+     - 162.6 / 198.5
    * - reg_clk
      - SS
-     - 147.4
-     - 169.7
-     - 188.1
-     - 119.1 / 138.2
+     - 152.8
+     - 176.3
+     - 194.2
+     - 120.4 / 140.1
    * - reg_clk
      - FF
-     - 85.9
-     - 97.2
-     - 107.6
-     - 74.9 / 85.3
+     - 88.3
+     - 100.9
+     - 110.9
+     - 76.2 / 87.5
 
-At TT the mean is 258.6 ps for clk and 123.3 ps for reg_clk. The sign-off
-skew of clk is 95.3 ps at SS, and the port registers of clk lie within
-27.1 ps of the mean at SS against a limit of 47.05 ps. The last column is the
-minimum and maximum clock-tree path of the Liberty models of run r07, which
-were written from the flow's own extraction. They lie up to 89 ps below the
-sign-off figures of the same corner, and the cause has not been traced
-yet. The top level should balance against the sign-off mean until the two
-agree.
+At TT the mean is 254.9 ps for clk and 127.8 ps for reg_clk. The sign-off
+skew of clk is 35.7 ps at SS, and the port registers of clk lie within
+14.3 ps of the mean at SS against a limit of 47.05 ps. The last column is the
+minimum and maximum clock-tree path of the rising edge in the Liberty models
+of run r08 (|lib_ss| and |lib_ff|). They lie up to 94 ps below the figures
+of the same corner (307.9 against 401.8 ps for clk at SS). The models leave
+out the input driver of the constraints and the OCV derate, but these do not
+explain the gap. The same session without either gives 319.7 ps for the
+earliest clk pin at SS and 375.3 ps for the latest register, still 66 and
+67 ps above the models. The cause has not been traced yet, so the top level
+should balance against the sign-off mean until the two agree.
 
 Port budgets
 ------------
 
 The block was built and checked against the budgets below. Every delay
 counts from the clock edge at the block's mean register arrival, not from
-the clock pin. At SS in run r07 that edge is 352.2 ps after the edge at the
+the clock pin. At SS in run r08 that edge is 348.6 ps after the edge at the
 clk pin. The top level must therefore give each neighbor's flops and the
 block's registers the same clock arrival, within the budget's margin, for
 the budgets to hold.
@@ -368,10 +389,12 @@ paths, because they carry nothing outside shift.
 Every input except ``edge_i_ready`` is sampled by a register next to its pin,
 and every output comes from a register. ``edge_i_ready`` drives the output
 register's load enable and the skid buffer's steering directly. Its path
-into ``basis_stall_reg`` is the one hold miss of run r07 (-0.7 ps at SS, both
-modes), so until it is repaired the engine must change ``edge_i_ready`` a
-little later than the budget's 0 ps minimum. At SS the output setup slack is
-+289.4 ps (``edge_o_valid``) and the output hold slack +83.5 ps (run r07).
+into ``basis_stall_reg``, the one hold miss of run r07, holds by +51.3 ps
+at SS in run r08, and the least hold slack of any ``edge_i_ready`` path is
++48.6 ps (into ``u_edge_out.write_pointer_reg``), so the budget's 0 ps
+minimum stands as written. At SS the output setup slack is +315.2 ps
+(``load_o_ready``) and the output hold slack +84.4 ps (``reg_o_rdata[13]``),
+both from run r08's sign-off in func mode.
 
 The block's constraints read the budgets like this for the edge port:
 
@@ -443,38 +466,38 @@ Scan
 ----
 
 Scan is full. Every functional flop except the synchronizers is a scan flop
-(7,926 of the 7,936 flops in run r07), and the chains keep to one clock
+(7,798 of the 7,808 flops in run r08), and the chains keep to one clock
 domain. Clock gates take ``scan_en`` as their test enable, so every gated
 clock runs during shift.
 
 ===========  =======  =====  ============
 Chain        Clock    Flops  Polarity
 ===========  =======  =====  ============
-0            clk      1,121  inverted
-1            clk      1,121  inverted
-2            clk      1,122  true
-3            clk      1,121  inverted
-4            clk      1,122  true
-5            clk      1,121  inverted
-6            clk      1,122  true
+0            clk      1,103  inverted
+1            clk      1,103  inverted
+2            clk      1,103  inverted
+3            clk      1,103  inverted
+4            clk      1,103  inverted
+5            clk      1,103  inverted
+6            clk      1,104  true
 7            reg_clk  76     true
 ===========  =======  =====  ============
 
-The lengths were traced on the routed database of run r07, from each
-``scan_in`` pin through the scan inputs and the buffers between them to its
-``scan_out`` pin. The scan flops have only an inverted output, so the data
-inverts at each stage and a chain of odd length inverts as a whole. The
-chains are ordered by clock gate and location after placement, so their
-order changes from run to run, and test patterns must come from the netlist
-of the run being integrated.
+The lengths were traced on the routed database of run r08 by the project's
+floorplan check, from each ``scan_in`` pin through the scan inputs and the
+buffers between them to its ``scan_out`` pin. The scan flops have only an
+inverted output, so the data inverts at each stage and a chain of odd length
+inverts as a whole. The chains are ordered by clock gate and location after
+placement, so their order changes from run to run, and test patterns must
+come from the netlist of the run being integrated.
 
 Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns
-(100 MHz). The longest chain takes 1,122 shift cycles (11.2 us) to load.
+(100 MHz). The longest chain takes 1,104 shift cycles (11.0 us) to load.
 With ``scan_mode`` at 1 the reset pins drive the logic directly, bypassing
 the synchronizers, so the tester controls reset. The shift test of the
-project holds both reset pins high. In run r07 shift met setup at every
-corner (+338.8 ps at SS) and missed hold at SS by the same 0.7 ps path as
-func. In operation ``scan_en`` and ``scan_mode`` must be tied to 0.
+project holds both reset pins high. In run r08 shift met setup at every
+corner (+327.5 ps at SS) and hold at every corner (+5.4 ps at FF, the
+least). In operation ``scan_en`` and ``scan_mode`` must be tied to 0.
 
 Throughput and latency
 ----------------------
@@ -483,7 +506,7 @@ The sustained workload is a periodic water box of 450 atoms with a 5 A
 cutoff and 3 x 3 x 3 cells, run on the RTL testbench with the engine always
 ready. The block is built with two candidate lanes.
 
-.. list-table:: Sustained workload (run r07, RTL testbench at 941 ps)
+.. list-table:: Sustained workload (run r08, RTL testbench at 941 ps)
    :header-rows: 1
 
    * - Figure
@@ -499,12 +522,18 @@ ready. The block is built with two candidate lanes.
    * - Peak output
      - one edge a cycle
 
+The figures come from the workload log of run r08's sign-off bench. They are
+the same as those of run r07, so narrowing the three register fields in
+r08 changed none of them.
+
 The latency of the first edge of a run was measured on the same workload and
 the same RTL, in a run of the testbench with a probe on the core's internal
-start and the survivor FIFO. That run is not part of the sign-off run. With
-the pipeline empty it gives:
+start, the walker's issue, the survivor FIFO's write and ``edge_o_valid``.
+That run is not part of the sign-off run. With the pipeline empty it gives
+the figures below, and the same probe gives the same four on the RTL of
+run r07:
 
-.. list-table:: First-edge latency (RTL of run r07, workload, clk cycles)
+.. list-table:: First-edge latency (RTL of run r08, workload, clk cycles)
    :header-rows: 1
 
    * - Interval
@@ -527,9 +556,9 @@ survivor FIFO and the walker stalls, and no record is lost.
 Hand-off views
 --------------
 
-The folder ``views/`` holds the small views that the top level reads. The
-large ones are built by ``make views`` into ``build/exshaw_nlf/`` and are not
-committed.
+The folder ``views/`` holds the small views that the top level reads, at
+present those of run r08. The large ones are built by ``make views`` into
+``build/exshaw_nlf/views/`` and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -550,21 +579,26 @@ committed.
      - The port budgets of the table above, in a form a script reads
    * - |pins_west|, |pins_east|, |pins_north|, |pins_south|
      - Pin orders, the same files for the block and its neighbors
-   * - GDS
+   * - ``exshaw_nlf.gds``
      - Chip assembly and DRC. The SRAMs are empty cells in it, because the
        kit's SRAM models have no layout
-   * - Netlist
+   * - ``exshaw_nlf.v``
      - Gate-level simulation and flat timing of the top level
-   * - Netlist with supply pins
-     - LVS and power analysis of the top level
-   * - SPEF
+   * - ``exshaw_nlf_pwr.v``
+     - LVS and power analysis of the top level, with supply pins
+   * - ``exshaw_nlf.spef``
      - Flat timing of the top level with the block's parasitics, one
        extraction for every corner
 
-The Liberty models of run r07 were written in func mode, so shift at the top
-level is timed flat or left to the block's own sign-off. Views from a run
-whose sign-off has failed items, as run r07 has, carry those misses with
-them.
+The Liberty models of run r08 take each input's setup and hold, with the
+5% OCV, and each output's clock-to-output from the block's own paths. The
+clock-to-output is without OCV, because the level above derates it. A
+model has one clock-to-output table for each output edge, from the latest
+path, so hold into the engine and the DMA fabric must come from flat timing
+across the hierarchy. The models were written in func mode, so shift at the
+top level is timed flat or left to the block's own sign-off. Views carry
+the misses of the run that made them, and run r08's sign-off found none in
+the block.
 
 .. Hand-off file names, written by the views target. Change them here only.
 
