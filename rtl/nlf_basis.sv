@@ -373,9 +373,11 @@ module nlf_basis (
     harmonic_pair <= unit_pair;
     harmonic_radial <= unit_radial;
     harmonic_unit <= {unit[0], unit[2], unit[1]};
-    for (int term = 0; term < 5; term++) begin
-      harmonic_sum_low[term] <= harmonic_sum_next[term][HARMONIC_WIDTH-2:0];
-    end
+    harmonic_sum_low[0] <= harmonic_sum_next[0][HARMONIC_WIDTH-2:0];
+    harmonic_sum_low[1] <= harmonic_sum_next[1][HARMONIC_WIDTH-2:0];
+    harmonic_sum_low[2] <= harmonic_sum_next[2][HARMONIC_WIDTH-2:0];
+    harmonic_sum_low[3] <= harmonic_sum_next[3][HARMONIC_WIDTH-2:0];
+    harmonic_sum_low[4] <= harmonic_sum_next[4][HARMONIC_WIDTH-2:0];
     harmonic_sum_top <= {harmonic_sum_next[4][HARMONIC_WIDTH-1], harmonic_sum_next[2][HARMONIC_WIDTH-1]};
     harmonic_carry <= harmonic_carry_next;
   end

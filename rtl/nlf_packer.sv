@@ -124,18 +124,19 @@ module nlf_packer #(
 
   // Only slot 0 can carry the first-edge flag (bit 20), so the other
   // slots leave it out of their register
-  always_ff @(posedge gated_clk) begin
-    for (int slot = 0; slot < LANES; slot++) begin
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_fields
+    always_ff @(posedge gated_clk) begin
       pack_fields[slot] <= {packed_entry[slot][95:21], packed_entry[slot][19:0]};
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
     pack_first_edge <= packed_entry[0][20];
   end
 
-  always_comb begin
-    for (int slot = 0; slot < LANES; slot++) begin
-      pack_entry[slot] = {pack_fields[slot][94:20], 1'b0, pack_fields[slot][19:0]};
-    end
-    pack_entry[0][20] = pack_first_edge;
+  assign pack_entry[0] = {pack_fields[0][94:20], pack_first_edge, pack_fields[0][19:0]};
+  for (genvar slot = 1; slot < LANES; slot++) begin : g_entry
+    assign pack_entry[slot] = {pack_fields[slot][94:20], 1'b0, pack_fields[slot][19:0]};
   end
 
   assign busy = |delay_valid | pack_valid;
