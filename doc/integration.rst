@@ -10,25 +10,24 @@ number formats and edge record are in the Exshaw-NLF specification, and the
 ports, registers and protocols in the Exshaw-NLF interface specification.
 
 Every figure below names the run that made it, at present run r08 (RTL of
-6015ca1). Run r08 is not signed off. Its sign-off run ended SIGNOFF FAIL on
-three items, and all three are rows of the pending list
-(``signoff/pending``) for misses of run r07 that run r08 no longer has: the
-hold miss at SS in func and in shift, and the M3 corner-spacing marker. The
-command fails a row under which nothing fails until the row is removed.
-Every other item passed, with setup and hold met at every corner in both
-modes and no routing marker. The SRAM views are typical only, so every
-figure that rests on them is an estimate and is marked as such.
+6015ca1). Run r08 is not the block to integrate. Its floorplan sized the
+outline again from the smaller netlist, so it was built on 179.928 x
+128.520 um instead of the outline of 181.494 x 129.600 um fixed at RTL
+freeze, and the project's floorplan check fails it for that. Its sign-off
+run passed every check, and ended SIGNOFF FAIL only on three rows of the
+pending list, left from misses of run r07, under which nothing failed any
+more. The floorplan now takes the fixed outline, and the next run rebuilds
+the block on it, so the figures below that follow from the outline (pin
+spans, the keep-out's place, the straps) will move by up to 1.6 um. The
+SRAM views are typical only, so every figure that rests on them is an
+estimate and is marked as such.
 
 Outline and placement
 ---------------------
 
-The outline is a rectangle with its origin at the south-west corner. The
-floorplan sizes it from the synthesized netlist, so it follows the netlist
-of each run. Run r08's netlist is 1,711 cells smaller than that of r07, and
-its outline is 1.566 um narrower and 1.080 um lower than r07's 181.494 x
-129.600 um. The top level must take the outline from the abstract of the
-run it integrates. The project's floorplan check still holds the outline to
-r07's and fails on run r08 for this reason alone.
+The outline is a rectangle of 181.494 x 129.600 um with its origin at the
+south-west corner, fixed at RTL freeze. Run r08 was built on a smaller
+outline, as said above, and the table gives its figures.
 
 =======================  ===================================  ====
 Figure                   Value                                Run

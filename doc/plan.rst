@@ -355,6 +355,13 @@ The clock tree and hold repair add cells to every one of these, so LANES = 2
 comes nearest the estimate, and the block is built with two lanes. The basis
 unit alone is about 20,000 cells, and it does not shrink with the lanes.
 
+The specification's 50,000 placed cells is an estimate, and the planned size
+is about 54,000. At LANES = 2, the lowest count the specification accepts,
+synthesis gives 51,631 cells (run r08, with the constant flops removed), and
+the clock tree, its branch trims, timing repair and about 2,200 hold buffers
+bring the placed count to 54,337 (taps aside). Fewer cells would mean less
+function, so the count is neither padded nor cut to meet the estimate.
+
 Two lanes halve the candidate rate but not the issue share. On the water box
 the walker issues 51,927 groups for 11,614 edges, about 0.22 edges a cycle,
 and the FIFO stall is rarer than with four lanes. A frame then takes about

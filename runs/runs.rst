@@ -5,7 +5,7 @@ One row per run that decided something. Slack is at SS with OCV and the
 specification's uncertainty, on the stage's own parasitics (placement
 estimates with ideal clocks before the clock tree). It is in the func mode
 for r01 and r03, and in the flow's own mode, which leaves the scan inputs
-free, for r04 and r05. For r06 and r07 it is the sign-off command's figure
+free, for r04 and r05. From r06 on it is the sign-off command's figure
 in func mode with extracted parasitics. Hold is at FF.
 Area is the standard-cell area without taps and fill.
 
@@ -100,3 +100,20 @@ Area is the standard-cell area without taps and fill.
      - 0 (deck), 1 router marker
      - 55,676
      - 7,934
+   * - `r08 <r08_closure.rst>`_
+     - 97ea2d2
+     - 2
+     - GDS and the whole sign-off run (every check passed; FAIL on three stale pending rows), built on a die that the floorplan had sized again (179.928 x 128.520 um)
+     - +51.1
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 (deck), 0 router markers
+     - 54,337
+     - 7,769
+
+Records of the changes that went into r08, each tried on r07's databases
+first: `synthesis without constant flops <r08_synthesis.rst>`_,
+`clock-gate branches of the clk tree <r08_clock_tree.rst>`_,
+`flow timing against sign-off timing <r08_port_reference.rst>`_,
+`the ECO stage <r08_eco.rst>`_ and `the hand-off views <r08_views.rst>`_.
