@@ -145,6 +145,25 @@ report such a marker again, so the check keeps only markers that a centred
 box finds too. Around the r07 marker and in the north of the bay that kept
 1 of 36, the corner-spacing marker.
 
+The whole third version ran once more on r07's database at 6 threads.
+The check kept the corner-spacing marker (425 markers in boxes, 1 kept),
+and the stage routed its two nets again with every other net's guides
+cleared. The router stopped on the same kind of pin once more, and the
+stage kept the swapped database, as it should:
+
+.. code-block:: text
+
+   Routing check of .../5_eco_swapped.odb: 425 markers in boxes, 1 kept
+   [ERROR DRT-1231] Pin u_fifo.g_entry\[14\].word\[88\]_reg/SE does not have access point
+   Markers of the routing check: 1
+   Detailed route of 2 marker nets failed: DRT-1231
+   Written: 5_eco.odb from 5_eco_swapped.odb
+
+So even two nets routed again on this database make the router rip up a
+kept net far from them. On r07 the stage would have mended the hold miss
+and left the marker to sign-off. On r08 the check found no marker, so the
+router did not run.
+
 Route summary
 -------------
 
@@ -157,9 +176,11 @@ Not done
 --------
 
 - A marker that the check confirms still needs the router, and the router
-  on this database has not yet been seen to finish (second version above).
-  The stage then keeps the swapped database and names the marker, which
-  sign-off fails.
+  on a routed database has not been seen to finish (the second version,
+  and the third on r07's marker). The stage then keeps the swapped
+  database and names the marker, which sign-off fails. Three attempts
+  stand: the r06 ECO (every net routed again), the second version and the
+  third one's route of the marker nets (both DRT-1231).
 - Swaps cannot mend a slew or capacitance miss, which needs a larger cell
   or a buffer. The stage does not look for them. Sign-off's electrical
   check passed on r06 and r07.
