@@ -547,8 +547,11 @@ value in nine bits), the packer's count and first-edge flag (bits that two
 lanes never set), and the top sum bit of the xy, yz and xz products, which
 is always 1. Together with the constant carry bits that synthesis removes,
 this took 128 flops and 1,711 cells out of the netlist (53,342 to 51,631 at
-synthesis, run r08).
+synthesis, run r08). The four-state simulation then failed to elaborate two
+of the narrowed registers in Icarus, so they are written with constant
+indices and generate loops since commit a70eca9. The function is the same,
+but the mapped logic came out at 51,806 cells, with the same 7,808 flops.
 
-The RTL is frozen at commit 6015ca1, the last change to ``rtl/``. A later
+The RTL is frozen at commit a70eca9, the last change to ``rtl/``. A later
 RTL change needs a reason from a report, a review or a failing test, and is
 recorded with that reason.
