@@ -111,8 +111,7 @@ edge. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7.
      - |pins_south|
 
 The pitch is the span that the pin script gives the edge divided by its pin
-count. Each
-pin is centered on the nearest track of its layer, so the distance between
+count. Each pin is centered on the nearest track of its layer, so the distance between
 neighbors varies within the range in parentheses. On one layer the pins are
 twice the pitch apart. The spans, layers and spacings were measured on the
 routed database of run r08. The west, east and south spans moved from
