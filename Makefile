@@ -212,6 +212,17 @@ loop_report: | $(LIBS)
 model_test:
 	python3 tests/test_model.py
 
+# Four instances on a trial top level, placed and strapped with the
+# examples of the integration notes. It reads the abstract that make views
+# wrote and depends on nothing, so it never rebuilds a stage. Run make
+# views first, or name another abstract in TRIAL_LEF. Not part of CI.
+TRIAL_LEF ?= $(VIEWS)/$(DESIGN).lef
+.PHONY: trial_top
+trial_top:
+	@mkdir -p $(BUILD_DIR)/trial_top
+	TRIAL_LEF=$(TRIAL_LEF) openroad -no_init -no_splash -exit -threads 4 \
+	  -log $(BUILD_DIR)/trial_top/trial_top.log scripts/trial_top.tcl
+
 # The floorplan check must fail on a pin order that differs from the
 # committed one
 check_floorplan_fails: | $(LIBS)
