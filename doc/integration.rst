@@ -58,10 +58,15 @@ pin on a track of a top level that uses the same offsets. For example:
    place_macro -macro_name u_nlf_2 -location {19.200 172.800} -orientation R0
    place_macro -macro_name u_nlf_3 -location {249.600 172.800} -orientation R0
 
-On a trial top level of 480 x 320 um in OpenROAD, with the abstract of run
-r07, these lines placed the four instances as written. The trial was not
-repeated with the abstract of run r08, whose outline is smaller, so the
-same origins leave more room between the instances.
+``make trial_top`` builds a trial top level of 480 x 320 um in OpenROAD
+with four instances of the abstract that ``make views`` writes, and places
+them with these lines. With the abstract of run r10 every instance was
+placed as written, in R0 and inside the die, with 48.906 um between the
+columns and 24.000 um between the rows. None of the 410 signal pins of any
+instance was off a track of its layer. Note that ``place_macro`` without
+``-exact`` moves an origin that would leave pins off track and reports no
+error (an origin of 249.650 um was placed at 249.792 um in the trial), so
+the trial compares every location with the one written.
 
 Pins
 ----
@@ -171,11 +176,50 @@ top level's share. For example, with OpenROAD's grid generator:
    define_pdn_grid -name nlf -macro -cells exshaw_nlf -voltage_domains CORE
    add_pdn_connect -grid nlf -layers {M9 Pad}
 
-On the trial top level above, with the abstract of run r07 (16 VDD and 17
-VSS straps), these lines put 96 V9 via arrays on the VDD straps of each
-instance and about 110 on its VSS straps. This was not repeated with run
-r08's abstract. The widths and pitch of the Pad straps are the top level's
-choice.
+On the trial top level above, with the abstract of run r10 (16 VDD and 17
+VSS straps), these lines put V9 via arrays on every strap of both nets of
+every instance. The trial adds a core grid ``top`` that holds only the Pad
+straps, and ``make trial_top`` fails if any M9 strap is left without a via.
+A strap takes one via array from each Pad strap of its net that it
+crosses. The Pad straps repeat every 20 um from the die's origin, so a VDD
+strap crosses six of them on either row of instances, and a VSS strap
+seven on the lower row and six on the upper one.
+
+.. list-table:: V9 via arrays on the trial top level (run r10)
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - VDD vias
+     - VSS vias
+     - VDD straps reached
+     - VSS straps reached
+   * - u_nlf_0
+     - 19.200, 19.200
+     - 96
+     - 119
+     - 16 of 16
+     - 17 of 17
+   * - u_nlf_1
+     - 249.600, 19.200
+     - 96
+     - 119
+     - 16 of 16
+     - 17 of 17
+   * - u_nlf_2
+     - 19.200, 172.800
+     - 96
+     - 102
+     - 16 of 16
+     - 17 of 17
+   * - u_nlf_3
+     - 249.600, 172.800
+     - 96
+     - 102
+     - 16 of 16
+     - 17 of 17
+
+The widths and pitch of the Pad straps are the top level's choice.
 
 The static IR drop inside the block is within the specification's 3% per
 rail with most of it to spare. In a hierarchy the drops add, so the chip's
