@@ -233,6 +233,69 @@ for {set round 0} {$round < 10} {incr round} {
     break
   }
 }
+
+# Hold on the capture side. A path that stays below the margin with no
+# data cell left to swap (an input port's buffer on a long wire, in run
+# r10) gets an RVT capturing flop and then an SLVT clock leaf buffer, so
+# that its clock arrives earlier. Both keep every wire. The leaf moves
+# every sink that it drives, so its swap stands only where the design's
+# worst hold slack improves and its worst setup slack stays above the
+# margin.
+proc design_worst {min_max} {
+  set worst 1e9
+  foreach scene {slow fast} {
+    foreach end [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [$end slack] * 1e12)}]
+    }
+  }
+  return $worst
+}
+
+proc capture_flops {margin} {
+  set names {}
+  foreach scene {slow fast} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene \
+      -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set inst [get_cells -of_objects [$end pin]]
+      if {[regexp {^(DFF|SDF)} [get_property $inst ref_name]]} {
+        lappend names [get_full_name $inst]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+foreach name [capture_flops $hold_margin] {
+  set flop [get_cells $name]
+  set master [get_property $flop ref_name]
+  set output_slack 1e9
+  foreach pin [get_pins -of_objects $flop -filter "direction == output"] {
+    set output_slack [expr {min($output_slack, [get_property $pin slack_max])}]
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base] && $output_slack > 60.0} {
+    replace_cell $name ${base}_ASAP7_75t_R
+    lappend swaps [list $name $base R]
+  }
+}
+
+foreach name [capture_flops $hold_margin] {
+  set clock_net [get_nets -of_objects [get_pins $name/CLK]]
+  set leaf [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]
+  set master [get_property $leaf ref_name]
+  if {![regexp {^(BUF\w*)_ASAP7_75t_L$} $master -> base]} {
+    continue
+  }
+  set hold_before [design_worst min]
+  set setup_before [design_worst max]
+  replace_cell [get_full_name $leaf] ${base}_ASAP7_75t_SL
+  set hold_after [design_worst min]
+  set setup_after [design_worst max]
+  if {$hold_after > $hold_before && $setup_after >= min($setup_margin, $setup_before)} {
+    lappend swaps [list [get_full_name $leaf] $base SL]
+  } else {
+    replace_cell [get_full_name $leaf] $master
+  }
+}
 set hold_swaps [llength $swaps]
 
 # Setup: on each path below the margin, the cell with the most hold slack
