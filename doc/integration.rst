@@ -9,35 +9,34 @@ the north edge, and the scan ports sit on the south edge. The function,
 number formats and edge record are in the Exshaw-NLF specification, and the
 ports, registers and protocols in the Exshaw-NLF interface specification.
 
-Every figure below names the run that made it, at present run r08 (RTL of
-6015ca1). Run r08 is not the block to integrate. Its floorplan sized the
-outline again from the smaller netlist, so it was built on 179.928 x
-128.520 um instead of the outline of 181.494 x 129.600 um fixed at RTL
-freeze, and the project's floorplan check fails it for that. Its sign-off
-run passed every check, and ended SIGNOFF FAIL only on three rows of the
-pending list, left from misses of run r07, under which nothing failed any
-more. The floorplan now takes the fixed outline, and the next run rebuilds
-the block on it, so the figures below that follow from the outline (pin
-spans, the keep-out's place, the straps) will move by up to 1.6 um. The
-SRAM views are typical only, so every figure that rests on them is an
+Every figure below names the run that made it. The figures come from run
+r10 (RTL of a70eca9, flow of commit 632bc3b), the first build on the outline
+fixed at RTL freeze, and from its sign-off run. The verdict of that sign-off
+run is FAIL, so the block is not signed off. Of its checks 28 passed, and
+slack failed on three items, hold in shift mode at SS, TT and FF. All three
+are the same path, from ``scan_in[1]`` to ``u_walker.box_x_negated[1]_reg/SI``,
+which misses hold by 5.0 ps at SS, 0.1 ps at TT and 3.1 ps at FF. Func mode
+met setup and hold at every corner. The miss is not on the pending list, so
+make stopped after the sign-off command, before the project's own checks.
+The SRAM views are typical only, so every figure that rests on them is an
 estimate and is marked as such.
 
 Outline and placement
 ---------------------
 
 The outline is a rectangle of 181.494 x 129.600 um with its origin at the
-south-west corner, fixed at RTL freeze. Run r08 was built on a smaller
-outline, as said above, and the table gives its figures.
+south-west corner, fixed at RTL freeze. Run r10 was built on it, and the
+table gives its figures.
 
 =======================  ===================================  ====
 Figure                   Value                                Run
 =======================  ===================================  ====
-Outline                  179.928 x 128.520 um                 r08
-Core                     1.080 to 178.848 um by 1.080 to      r08
-                         127.440 um
-Area                     23,124.3 um^2                        r08
-Placed cells             54,337 and six SRAM macros           r08
-Utilization              56.0%                                r08
+Outline                  181.494 x 129.600 um                 r10
+Core                     1.080 to 180.414 um by 1.080 to      r10
+                         128.520 um
+Area                     23,521.6 um^2                        r10
+Placed cells             54,600 and six SRAM macros           r10
+Utilization              55.1%                                r10
 =======================  ===================================  ====
 
 Every instance should be placed in R0. MY would put the load port on the
@@ -76,7 +75,7 @@ committed pin-order files, and alternate between two layers starting with
 the lower one. Every pin shape reaches 0.240 um into the outline from the
 edge. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7.
 
-.. list-table:: Pins by edge (run r08)
+.. list-table:: Pins by edge (run r10)
    :header-rows: 1
 
    * - Edge
@@ -90,15 +89,15 @@ edge. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7.
      - Load port
      - 66
      - M4, M6
-     - y 87.852 to 125.136
-     - 0.574 (0.524 to 0.628)
+     - y 87.900 to 126.224
+     - 0.590 (0.548 to 0.628)
      - |pins_west|
    * - East
      - Edge port
      - 247
      - M4, M6
-     - y 3.228 to 78.492
-     - 0.306 (0.252 to 0.356)
+     - y 3.228 to 79.548
+     - 0.310 (0.260 to 0.364)
      - |pins_east|
    * - North
      - Register port, clocks, resets
@@ -111,16 +110,16 @@ edge. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7.
      - Scan
      - 18
      - M5, M7
-     - x 60.828 to 173.520
-     - 6.629 (6.588 to 6.660)
+     - x 60.876 to 175.056
+     - 6.716 (6.668 to 6.732)
      - |pins_south|
 
 The pitch is the span that the pin script gives the edge divided by its pin
 count. Each pin is centered on the nearest track of its layer, so the distance between
 neighbors varies within the range in parentheses. On one layer the pins are
 twice the pitch apart. The spans, layers and spacings were measured on the
-routed database of run r08. The west, east and south spans moved from
-run r07 with the outline and the macros, and the north span did not.
+abstract of run r10. They are the same as in run r07, which was built on
+the same outline.
 
 The order files list one port bit a line. On the west and east edges the
 order runs from south to north, and on the north and south edges from west
@@ -142,30 +141,30 @@ reg_rst_n    North  M5     x 3.468
 reg_clk      North  M7     x 4.304
 rst_n        North  M7     x 66.320
 clk          North  M5     x 67.116
-scan_en      South  M5     x 60.828
-scan_mode    South  M7     x 67.472
+scan_en      South  M5     x 60.876
+scan_mode    South  M7     x 67.600
 ===========  =====  =====  =================
 
 Power
 -----
 
 The block's supply pins are its M9 straps, which run north to south over
-the whole core. In run r08 a VSS strap and a VDD strap form a pair every
-10.8 um, 16 pairs in all. No signal of the block goes above M7, and the
-block has no M8 straps. Its only M8 shapes are the via landings under the
-M9 straps.
+the whole core. In run r10 a VSS strap and a VDD strap form a pair every
+10.8 um, 16 pairs in all, and the last VSS strap (x 178.980 to 179.580 um)
+has no VDD partner. No signal of the block goes above M7, and the block has
+no M8 straps. Its only M8 shapes are the via landings under the M9 straps.
 
 ====  ======  ======================  =====  =====  =======================
 Net   Straps  First strap, x (um)     Pitch  Width  Extent, y (um)
 ====  ======  ======================  =====  =====  =======================
-VSS   16      6.180 to 6.780          10.8   0.600  1.071 to 127.449
-VDD   16      7.380 to 7.980          10.8   0.600  1.071 to 127.449
+VSS   17      6.180 to 6.780          10.8   0.600  1.071 to 128.529
+VDD   16      7.380 to 7.980          10.8   0.600  1.071 to 128.529
 ====  ======  ======================  =====  =====  =======================
 
 The straps are the only M9 shapes of the abstract, which has no M9
 obstruction. The top level lands on them from above, with horizontal straps
 on the Pad layer and V9 vias. It must reach every strap of both nets,
-because the block's IR-drop figure takes all 32 straps as ideal supplies.
+because the block's IR-drop figure takes all 33 straps as ideal supplies.
 The drop along the straps from the top level's vias is therefore part of the
 top level's share. For example, with OpenROAD's grid generator:
 
@@ -226,17 +225,17 @@ rail with most of it to spare. In a hierarchy the drops add, so the chip's
 grid down to the M9 straps may use only what the chip's budget leaves after
 the block's share.
 
-.. list-table:: Power and IR drop of one instance (run r08, estimates)
+.. list-table:: Power and IR drop of one instance (run r10, estimates)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the sustained workload, TT
-     - 42.55 mW, of which 26.62 mW in the SRAMs
+     - 42.51 mW, of which 26.62 mW in the SRAMs
    * - IR drop, VDD
-     - 0.60% (4.19 mV of 0.70 V), worst at (66.474, 121.770) um
+     - 0.60% (4.21 mV of 0.70 V), worst at (66.474, 115.830) um
    * - IR drop, VSS
-     - 0.69% (4.82 mV), worst at (66.474, 121.500) um
+     - 0.63% (4.40 mV), worst at (66.474, 115.560) um
    * - Limit per rail
      - 3%
 
@@ -253,21 +252,21 @@ instance, a fifth of the outline height on a side, centered 55% across and
 any net on M1 to M4. The block's signal wires on M5 to M7, its M5 and M6
 power mesh and its M9 straps may cross the square.
 
-.. list-table:: Keep-out (run r08, um from the block's origin)
+.. list-table:: Keep-out (run r10, um from the block's origin)
    :header-rows: 1
 
    * - Item
      - x
      - y
-   * - Monitor square, side 25.704
-     - 86.108 to 111.812
-     - 38.556 to 64.260
+   * - Monitor square, side 25.920
+     - 86.862 to 112.782
+     - 38.880 to 64.800
    * - No rows or cells
-     - 86.076 to 111.834
-     - 38.340 to 64.530
+     - 86.832 to 112.806
+     - 38.610 to 65.070
    * - No wires on M1 to M4
-     - 86.108 to 111.812
-     - 38.376 to 64.494
+     - 86.862 to 112.782
+     - 38.646 to 65.034
 
 The last row is the block's routing obstruction on M1 to M4, and every wire
 of the block on those layers lies outside it. The top level may place the
@@ -308,12 +307,12 @@ of the rising edge to the register and SRAM clock pins. The earliest and
 latest pins were measured with OpenSTA on the routed database
 (``6_final.odb``) and its ``6_final.spef``, one corner to a session, with
 the SPEF read before the func constraints, including their 5% OCV derate. In
-run r08 that SPEF differs from the sign-off command's parasitics of every
+run r10 that SPEF differs from the sign-off command's parasitics of every
 corner only in its date line. The mean is the sign-off command's, the midway
 latency averaged over the registers, and it is the reference of the port
 budgets below.
 
-.. list-table:: Clock insertion delay (run r08, ps)
+.. list-table:: Clock insertion delay (run r10, ps)
    :header-rows: 1
 
    * - Clock
@@ -324,39 +323,39 @@ budgets below.
      - Liberty min / max
    * - clk
      - SS
-     - 303.7
-     - 348.6
-     - 401.8 (bank 2 clock pin, estimate)
-     - 253.8 / 307.9
+     - 290.9
+     - 343.2
+     - 398.5 (bank 0 clock pin, estimate)
+     - 243.2 / 308.0
    * - clk
      - FF
-     - 177.2
-     - 202.8
-     - 235.6 (bank 2 clock pin, estimate)
-     - 162.6 / 198.5
+     - 169.0
+     - 200.1
+     - 234.1
+     - 155.0 / 198.5
    * - reg_clk
      - SS
-     - 152.8
-     - 176.3
-     - 194.2
-     - 120.4 / 140.1
+     - 151.7
+     - 174.9
+     - 193.5
+     - 120.1 / 140.0
    * - reg_clk
      - FF
-     - 88.3
-     - 100.9
-     - 110.9
-     - 76.2 / 87.5
+     - 87.9
+     - 100.0
+     - 110.6
+     - 75.8 / 87.1
 
-At TT the mean is 254.9 ps for clk and 127.8 ps for reg_clk. The sign-off
-skew of clk is 35.7 ps at SS, and the port registers of clk lie within
-14.3 ps of the mean at SS against a limit of 47.05 ps. The last column is the
+At TT the mean is 251.4 ps for clk and 126.8 ps for reg_clk. The sign-off
+skew of clk is 45.6 ps at SS, and the port registers of clk lie within
+10.2 ps of the mean at SS against a limit of 47.05 ps. The last column is the
 minimum and maximum clock-tree path of the rising edge in the Liberty models
-of run r08 (|lib_ss| and |lib_ff|). They lie up to 94 ps below the figures
-of the same corner (307.9 against 401.8 ps for clk at SS). The models leave
+of run r10 (|lib_ss| and |lib_ff|). They lie up to 90 ps below the figures
+of the same corner (308.0 against 398.5 ps for clk at SS). The models leave
 out the input driver of the constraints and the OCV derate, but these do not
-explain the gap. The same session without either gives 319.7 ps for the
-earliest clk pin at SS and 375.3 ps for the latest register, still 66 and
-67 ps above the models. The cause has not been traced yet, so the top level
+explain the gap. The same session without either gives 306.2 ps for the
+earliest clk pin at SS and 371.6 ps for the latest register, still 63 and
+64 ps above the models. The cause has not been traced yet, so the top level
 should balance against the sign-off mean until the two agree.
 
 Port budgets
@@ -364,7 +363,7 @@ Port budgets
 
 The block was built and checked against the budgets below. Every delay
 counts from the clock edge at the block's mean register arrival, not from
-the clock pin. At SS in run r08 that edge is 348.6 ps after the edge at the
+the clock pin. At SS in run r10 that edge is 343.2 ps after the edge at the
 clk pin. The top level must therefore give each neighbor's flops and the
 block's registers the same clock arrival, within the budget's margin, for
 the budgets to hold.
@@ -431,12 +430,12 @@ paths, because they carry nothing outside shift.
 Every input except ``edge_i_ready`` is sampled by a register next to its pin,
 and every output comes from a register. ``edge_i_ready`` drives the output
 register's load enable and the skid buffer's steering directly. Its path
-into ``basis_stall_reg``, the one hold miss of run r07, holds by +51.3 ps
-at SS in run r08, and the least hold slack of any ``edge_i_ready`` path is
-+48.6 ps (into ``u_edge_out.write_pointer_reg``), so the budget's 0 ps
-minimum stands as written. At SS the output setup slack is +315.2 ps
-(``load_o_ready``) and the output hold slack +84.4 ps (``reg_o_rdata[13]``),
-both from run r08's sign-off in func mode.
+into ``basis_stall_reg``, the one hold miss of run r07, holds by +68.3 ps
+at SS in run r10, and the least hold slack of any ``edge_i_ready`` path is
++67.3 ps (into ``u_edge_out.write_pointer_reg``), so the budget's 0 ps
+minimum stands as written. At SS the output setup slack is +266.7 ps
+(``edge_o_valid``) and the output hold slack +82.7 ps (``reg_o_rdata[27]``),
+both from run r10's sign-off in func mode.
 
 The block's constraints read the budgets like this for the edge port:
 
@@ -508,7 +507,7 @@ Scan
 ----
 
 Scan is full. Every functional flop except the synchronizers is a scan flop
-(7,798 of the 7,808 flops in run r08), and the chains keep to one clock
+(7,798 of the 7,808 flops in run r10), and the chains keep to one clock
 domain. Clock gates take ``scan_en`` as their test enable, so every gated
 clock runs during shift.
 
@@ -525,21 +524,26 @@ Chain        Clock    Flops  Polarity
 7            reg_clk  76     true
 ===========  =======  =====  ============
 
-The lengths were traced on the routed database of run r08 by the project's
-floorplan check, from each ``scan_in`` pin through the scan inputs and the
-buffers between them to its ``scan_out`` pin. The scan flops have only an
-inverted output, so the data inverts at each stage and a chain of odd length
-inverts as a whole. The chains are ordered by clock gate and location after
-placement, so their order changes from run to run, and test patterns must
-come from the netlist of the run being integrated.
+The lengths were traced on the routed database of run r10 by the project's
+floorplan check, run on its own after the sign-off run, from each
+``scan_in`` pin through the scan inputs and the buffers between them to its
+``scan_out`` pin. The scan flops have only an inverted output, so the data
+inverts at each stage and a chain of odd length inverts as a whole. The
+chains are ordered by clock gate and location after placement, so their
+order changes from run to run, and test patterns must come from the netlist
+of the run being integrated.
 
 Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns
 (100 MHz). The longest chain takes 1,104 shift cycles (11.0 us) to load.
 With ``scan_mode`` at 1 the reset pins drive the logic directly, bypassing
 the synchronizers, so the tester controls reset. The shift test of the
-project holds both reset pins high. In run r08 shift met setup at every
-corner (+327.5 ps at SS) and hold at every corner (+5.4 ps at FF, the
-least). In operation ``scan_en`` and ``scan_mode`` must be tied to 0.
+project holds both reset pins high. In run r10 shift met setup at every
+corner (+403.8 ps at SS) and missed hold at every corner on one path, from
+``scan_in[1]`` to ``u_walker.box_x_negated[1]_reg/SI`` (-5.0 ps at SS,
+-0.1 ps at TT and -3.1 ps at FF). Until that path is repaired, the tester
+must change ``scan_in[1]`` at least 5.1 ps after the clock edge at the mean
+register arrival, later than the budget's 0 ps minimum. In operation
+``scan_en`` and ``scan_mode`` must be tied to 0.
 
 Throughput and latency
 ----------------------
@@ -548,7 +552,7 @@ The sustained workload is a periodic water box of 450 atoms with a 5 A
 cutoff and 3 x 3 x 3 cells, run on the RTL testbench with the engine always
 ready. The block is built with two candidate lanes.
 
-.. list-table:: Sustained workload (run r08, RTL testbench at 941 ps)
+.. list-table:: Sustained workload (run r10, RTL testbench at 941 ps)
    :header-rows: 1
 
    * - Figure
@@ -564,30 +568,28 @@ ready. The block is built with two candidate lanes.
    * - Peak output
      - one edge a cycle
 
-The figures come from the workload log of run r08's sign-off bench. They are
-the same as those of run r07, so narrowing the three register fields in
-r08 changed none of them.
+The figures come from the workload log of run r10's sign-off bench. They are
+the same as those of runs r07 and r08.
 
-The latency of the first edge of a run was measured on the same workload and
-the same RTL, in a run of the testbench with a probe on the core's internal
-start, the walker's issue, the survivor FIFO's write and ``edge_o_valid``.
-That run is not part of the sign-off run. With the pipeline empty it gives
-the figures below, and the same probe gives the same four on the RTL of
-run r07:
+The latency of the first edge of a run is measured on the same workload, in
+a run of the testbench with a probe on the core's internal start, the
+walker's issue, the survivor FIFO's write and ``edge_o_valid``. That run is
+not part of the sign-off run. It has not been made on the RTL of run r10,
+and the table gives no figures until it is.
 
-.. list-table:: First-edge latency (RTL of run r08, workload, clk cycles)
+.. list-table:: First-edge latency (RTL of run r10, workload, clk cycles)
    :header-rows: 1
 
    * - Interval
      - Cycles
    * - Start performed by the core to the first issued group
-     - 19
+     - not measured
    * - Start to the first survivor written into the FIFO
-     - 25
+     - not measured
    * - Start to the first ``edge_o_valid``
-     - 37
+     - not measured
    * - Survivor written to ``edge_o_valid``
-     - 12
+     - not measured
 
 The start itself first crosses the register port, which takes about 6
 reg_clk cycles from request to acknowledge. Bank address to survivor written
@@ -599,7 +601,7 @@ Hand-off views
 --------------
 
 The folder ``views/`` holds the small views that the top level reads, at
-present those of run r08. The large ones are built by ``make views`` into
+present those of run r10. The large ones are built by ``make views`` into
 ``build/exshaw_nlf/views/`` and are not committed.
 
 .. list-table::
@@ -632,15 +634,16 @@ present those of run r08. The large ones are built by ``make views`` into
      - Flat timing of the top level with the block's parasitics, one
        extraction for every corner
 
-The Liberty models of run r08 take each input's setup and hold, with the
+The Liberty models of run r10 take each input's setup and hold, with the
 5% OCV, and each output's clock-to-output from the block's own paths. The
 clock-to-output is without OCV, because the level above derates it. A
 model has one clock-to-output table for each output edge, from the latest
 path, so hold into the engine and the DMA fabric must come from flat timing
 across the hierarchy. The models were written in func mode, so shift at the
 top level is timed flat or left to the block's own sign-off. Views carry
-the misses of the run that made them, and run r08's sign-off found none in
-the block.
+the misses of the run that made them. Run r10's sign-off found one, the
+shift hold path from ``scan_in[1]`` given under Scan, which the func-mode
+models do not show.
 
 .. Hand-off file names, written by the views target. Change them here only.
 
