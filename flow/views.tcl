@@ -106,8 +106,11 @@ set model [read $channel]
 close $channel
 
 # Clock-to-output tables moved by the difference at the constraints' load.
-# The scan outputs keep the tool's tables, because their false path in the
-# func mode leaves no path to read.
+# A reader of the model adds the pin's own capacitance, which is the wire
+# inside the block, to the load, so the tables are matched at that sum
+# (edge_o_valid read 16 ps late at SS in run r10 when matched at the bare
+# load). The scan outputs keep the tool's tables, because their false path
+# in the func mode leaves no path to read.
 if {![regexp -line {^set_load (\S+) \[all_outputs\]$} $constraints -> output_load]} {
   error "no set_load on all outputs in the constraints"
 }
@@ -136,12 +139,15 @@ set moved 0
 dict for {port_name transitions} $arrivals {
   lassign [pin_range $model $port_name] start end
   set pin_text [string range $model $start $end]
+  if {![regexp {capacitance : ([0-9.]+);} $pin_text -> pin_capacitance]} {
+    error "$port_name has no capacitance in the model"
+  }
   dict for {transition arrival} $transitions {
     set pattern [string map [list TABLE cell_$transition] $table_pattern]
     if {![regexp $pattern $pin_text -> head index middle values tail]} {
       error "$port_name has a path from a clock but no clock-to-output in the model"
     }
-    set offset [expr {$arrival - [table_at $index $values $output_load]}]
+    set offset [expr {$arrival - [table_at $index $values [expr {$output_load + $pin_capacitance}]]}]
     set values [join [lmap value [split $values ","] {format %.5f [expr {$value + $offset}]}] ","]
     regsub $pattern $pin_text "\\1$index\\3$values\\5" pin_text
     incr moved
