@@ -212,6 +212,13 @@ loop_report: | $(LIBS)
 model_test:
 	python3 tests/test_model.py
 
+# First-edge latency on the sustained workload, from the testbench and a
+# probe module that only this build compiles. Not part of CI.
+.PHONY: latency
+latency:
+	LATENCY_OUT=$(BUILD_DIR)/latency LATENCY_START=$(LATENCY_START) LATENCY_PLUSARGS="$(LATENCY_PLUSARGS)" \
+	  tclsh scripts/latency.tcl
+
 # Four instances on a trial top level, placed and strapped with the
 # examples of the integration notes. It reads the abstract that make views
 # wrote and depends on nothing, so it never rebuilds a stage. Run make

@@ -571,11 +571,19 @@ ready. The block is built with two candidate lanes.
 The figures come from the workload log of run r10's sign-off bench. They are
 the same as those of runs r07 and r08.
 
-The latency of the first edge of a run is measured on the same workload, in
-a run of the testbench with a probe on the core's internal start, the
-walker's issue, the survivor FIFO's write and ``edge_o_valid``. That run is
-not part of the sign-off run. It has not been made on the RTL of run r10,
-and the table gives no figures until it is.
+The latency of the first edge of a run is measured on the same workload by
+``make latency``. It builds the RTL testbench with a probe module beside it,
+which watches the core's internal start (``run_start``, raised once the
+start has crossed the register port), the walker's issue, the survivor
+FIFO's write and ``edge_o_valid``. An interval is the number of clk cycles
+between the edges at which its two events take place. These are the edge
+that raises ``run_start``, the edge at which the banks take the address of
+the first issued group, the edge that writes the first survivor and the
+edge that raises ``edge_o_valid``. The probe is built on its own, so the
+sign-off bench and its logs are unchanged, and the run is not part of
+sign-off or CI. The figures below come from that run on the RTL of commit
+a70eca9. The first survivor comes from the first issued group, 7 cycles
+after it, as in the specification's pipeline.
 
 .. list-table:: First-edge latency (RTL of run r10, workload, clk cycles)
    :header-rows: 1
@@ -583,13 +591,13 @@ and the table gives no figures until it is.
    * - Interval
      - Cycles
    * - Start performed by the core to the first issued group
-     - not measured
+     - 19
    * - Start to the first survivor written into the FIFO
-     - not measured
+     - 26
    * - Start to the first ``edge_o_valid``
-     - not measured
+     - 37
    * - Survivor written to ``edge_o_valid``
-     - not measured
+     - 11
 
 The start itself first crosses the register port, which takes about 6
 reg_clk cycles from request to acknowledge. Bank address to survivor written
