@@ -528,6 +528,15 @@ repaired nets, and the hold margin has 2 ps more for the TT corner, which
 sign-off checks and the flow does not time (r07 read +4.6 ps there against
 +2.3 ps at FF).
 
+On a single long net the step from global route can be far larger. In run
+r10 the port buffer behind ``scan_in[1]`` drove 85 um of M2 and M3, which
+the estimate gave 15.4 fF against 8.5 fF extracted, and the reference
+register moved 43 ps earlier, so that path fell from +20.4 ps at global
+route to -15.6 ps extracted at SS. No margin at global route covers such a
+net without reaching thousands of other endpoints, so the ECO stage takes
+it. Where no data cell is left to swap, it makes the capturing flop RVT and
+its clock leaf buffer SLVT (run r11).
+
 Sign-off and RTL freeze
 -----------------------
 
