@@ -68,23 +68,29 @@ by the table's slope times the pin capacitance (about 2.6 ps/fF times
 those with 1.38 fF or more of inner wire. Short wires such as reg_o_ack's
 0.10 fF cost less than 0.5 ps.
 
-Proposed fix
-------------
+Fix
+---
 
-flow/views.tcl is an input of the build under sign-off, so it was not
-changed. The offset of each output should be taken at the load that the
-reader uses, in the clock-to-output loop:
+The offset of each output is now taken at the load that the reader uses,
+in the clock-to-output loop of flow/views.tcl (commit 4233659):
 
 .. code-block:: tcl
 
    regexp {capacitance : ([0-9.]+);} $pin_text -> pin_capacitance
    set offset [expr {$arrival - [table_at $index $values [expr {$output_load + $pin_capacitance}]]}]
 
-This changes views.hash, so ``make views`` writes both models again and the
-committed copies in views/ must follow. We tried the effect on copies of
-r10's models in which every output table was moved down by its rise from
-4 fF to 4 fF plus the pin capacitance. That is what the fixed script would
-write, to the fifth decimal. Both copies pass:
+On the models of run r11, which ``make views`` wrote with that script,
+``make compare_views`` passes at both corners:
+
+.. code-block:: text
+
+   compare views PASS: 992 arc values at SS within 3.0 ps of the block's paths
+   compare views PASS: 992 arc values at FF within 3.0 ps of the block's paths
+
+Before the fix went in, we tried its effect on copies of r10's models in
+which every output table was moved down by its rise from 4 fF to 4 fF plus
+the pin capacitance. That is what the fixed script writes, to the fifth
+decimal. Both copies passed as well:
 
 .. code-block:: text
 
@@ -265,5 +271,5 @@ Not checked
   takes the clock-tree path out of every arc (edge_i_ready's setup check
   showed a macro clock tree delay of -243.2 ps), so the models suit a level
   above that propagates its clock.
-- Only run r10 was compared. There is no TT model, and the models hold the
-  func mode only.
+- Only runs r10 and r11 were compared. There is no TT model, and the
+  models hold the func mode only.

@@ -3,16 +3,16 @@ exshaw_nlf,bench_cycles,53717
 exshaw_nlf,bench_issue_pct,99.9
 exshaw_nlf,bench_run_end_ns,50295
 exshaw_nlf,bench_run_start_ns,1283
-exshaw_nlf,cell_area_um2,7768.98
-exshaw_nlf,core_area_um2,22462.8
-exshaw_nlf,die_area_um2,23124.3
+exshaw_nlf,cell_area_um2,7792.34
+exshaw_nlf,core_area_um2,22854.3
+exshaw_nlf,die_area_um2,23521.6
 exshaw_nlf,excepted_endpoints,1762
 exshaw_nlf,exceptions,10
-exshaw_nlf,hold_slack_ns,0.005366
+exshaw_nlf,hold_slack_ns,0.001448
 exshaw_nlf,max_delays_ns,0.941
 exshaw_nlf,period_ns,0.941
-exshaw_nlf,power_mw,42.5548
-exshaw_nlf,setup_slack_ns,0.05108
-exshaw_nlf,synth_cells,51631
+exshaw_nlf,power_mw,42.5105
+exshaw_nlf,setup_slack_ns,0.043592
+exshaw_nlf,synth_cells,51806
 exshaw_nlf,timed_endpoints,33024
-exshaw_nlf,wire_length_um,285811
+exshaw_nlf,wire_length_um,283937
