@@ -3,18 +3,8 @@
 # tclsh scripts/fourstate.tcl, from the project's root, with CHECK_OUT naming
 # a scratch folder (default build/fourstate).
 
-proc check_failed {message} {
-  puts "four-state FAIL: $message"
-  exit 1
-}
-
-proc run {what args} {
-  if {[catch {exec {*}$args 2>@1} output]} {
-    puts $output
-    check_failed "$what did not run"
-  }
-  return $output
-}
+set check_name "four-state"
+source scripts/check_common.tcl
 
 set out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/fourstate"}]
 file mkdir $out

@@ -4,18 +4,8 @@
 # scratch folder (default build/latency), LATENCY_START the start signal and
 # LATENCY_PLUSARGS the testbench run (default +test=workload).
 
-proc check_failed {message} {
-  puts "latency FAIL: $message"
-  exit 1
-}
-
-proc run {what args} {
-  if {[catch {exec {*}$args 2>@1} output]} {
-    puts $output
-    check_failed "$what did not run"
-  }
-  return $output
-}
+set check_name "latency"
+source scripts/check_common.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -4,18 +4,8 @@
 # with CHECK_ODB set to the database and CHECK_OUT to a scratch folder
 # (default build/scan_shift). Needs FLOW_HOME, yosys and verilator.
 
-proc check_failed {message} {
-  puts "scan shift FAIL: $message"
-  exit 1
-}
-
-proc run {what args} {
-  if {[catch {exec {*}$args 2>@1} output]} {
-    puts $output
-    check_failed "$what did not run"
-  }
-  return $output
-}
+set check_name "scan shift"
+source scripts/check_common.tcl
 
 if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
   check_failed "no database in CHECK_ODB"
