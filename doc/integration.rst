@@ -9,17 +9,30 @@ the north edge, and the scan ports sit on the south edge. The function,
 number formats and edge record are in the Exshaw-NLF specification, and the
 ports, registers and protocols in the Exshaw-NLF interface specification.
 
-Every figure below names the run that made it. The figures come from run
-r10 (RTL of a70eca9, flow of commit 632bc3b), the first build on the outline
-fixed at RTL freeze, and from its sign-off run. The verdict of that sign-off
-run is FAIL, so the block is not signed off. Of its checks 28 passed, and
-slack failed on three items, hold in shift mode at SS, TT and FF. All three
-are the same path, from ``scan_in[1]`` to ``u_walker.box_x_negated[1]_reg/SI``,
-which misses hold by 5.0 ps at SS, 0.1 ps at TT and 3.1 ps at FF. Func mode
-met setup and hold at every corner. The miss is not on the pending list, so
-make stopped after the sign-off command, before the project's own checks.
-The SRAM views are typical only, so every figure that rests on them is an
-estimate and is marked as such.
+Every figure below names the run that made it. The block to integrate is
+run r11 (RTL of a70eca9). Run r10 (flow of commit 632bc3b) was the first
+build on the outline fixed at RTL freeze, and its sign-off found one hold
+miss in shift mode. Run r11 took r10's routed database and ran the ECO stage
+and every stage after it again, with the flow of commit c9d4147. Its ECO
+moved the capturing flop of that path (``u_walker.box_x_negated[1]_reg``)
+to RVT and its clock leaf buffer (``clkbuf_leaf_25_clk_regs``) to SLVT and
+kept every wire. The figures of the outline, pins, straps, keep-out and
+trial top level therefore come from run r10, whose placement and routing
+r11 keeps. The other figures are r11's.
+
+The sign-off run of r11, at commit 9f22d51, ended with this line:
+
+.. code-block:: text
+
+   SIGNOFF PASS exshaw_nlf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup and hold were met in func and shift mode at every corner. The
+project's own checks, which make runs after the sign-off command, passed as
+well. The floorplan check passed 37 of 37 items, scan shift passed on all
+eight chains, the four-state simulation passed, SLVT cells are 0.2% of the
+total, and the stall loop has +268.3 ps of slack. The SRAM views are typical
+only, so every figure that rests on them is an estimate and is marked as
+such.
 
 Outline and placement
 ---------------------
@@ -225,7 +238,7 @@ rail with most of it to spare. In a hierarchy the drops add, so the chip's
 grid down to the M9 straps may use only what the chip's budget leaves after
 the block's share.
 
-.. list-table:: Power and IR drop of one instance (run r10, estimates)
+.. list-table:: Power and IR drop of one instance (run r11, estimates)
    :header-rows: 1
 
    * - Figure
@@ -307,12 +320,12 @@ of the rising edge to the register and SRAM clock pins. The earliest and
 latest pins were measured with OpenSTA on the routed database
 (``6_final.odb``) and its ``6_final.spef``, one corner to a session, with
 the SPEF read before the func constraints, including their 5% OCV derate. In
-run r10 that SPEF differs from the sign-off command's parasitics of every
+run r11 that SPEF differs from the sign-off command's parasitics of every
 corner only in its date line. The mean is the sign-off command's, the midway
 latency averaged over the registers, and it is the reference of the port
 budgets below.
 
-.. list-table:: Clock insertion delay (run r10, ps)
+.. list-table:: Clock insertion delay (run r11, ps)
    :header-rows: 1
 
    * - Clock
@@ -348,9 +361,9 @@ budgets below.
 
 At TT the mean is 251.4 ps for clk and 126.8 ps for reg_clk. The sign-off
 skew of clk is 45.6 ps at SS, and the port registers of clk lie within
-10.2 ps of the mean at SS against a limit of 47.05 ps. The last column is the
+10.3 ps of the mean at SS against a limit of 47.05 ps. The last column is the
 minimum and maximum clock-tree path of the rising edge in the Liberty models
-of run r10 (|lib_ss| and |lib_ff|). They lie up to 90 ps below the figures
+of run r11 (|lib_ss| and |lib_ff|). They lie up to 90 ps below the figures
 of the same corner (308.0 against 398.5 ps for clk at SS). The models leave
 out the input driver of the constraints and the OCV derate, but these do not
 explain the gap. The same session without either gives 306.2 ps for the
@@ -363,7 +376,7 @@ Port budgets
 
 The block was built and checked against the budgets below. Every delay
 counts from the clock edge at the block's mean register arrival, not from
-the clock pin. At SS in run r10 that edge is 343.2 ps after the edge at the
+the clock pin. At SS in run r11 that edge is 343.2 ps after the edge at the
 clk pin. The top level must therefore give each neighbor's flops and the
 block's registers the same clock arrival, within the budget's margin, for
 the budgets to hold.
@@ -430,12 +443,11 @@ paths, because they carry nothing outside shift.
 Every input except ``edge_i_ready`` is sampled by a register next to its pin,
 and every output comes from a register. ``edge_i_ready`` drives the output
 register's load enable and the skid buffer's steering directly. Its path
-into ``basis_stall_reg``, the one hold miss of run r07, holds by +68.3 ps
-at SS in run r10, and the least hold slack of any ``edge_i_ready`` path is
-+67.3 ps (into ``u_edge_out.write_pointer_reg``), so the budget's 0 ps
-minimum stands as written. At SS the output setup slack is +266.7 ps
-(``edge_o_valid``) and the output hold slack +82.7 ps (``reg_o_rdata[27]``),
-both from run r10's sign-off in func mode.
+into ``basis_stall_reg``, the one hold miss of run r07, holds by +66.4 ps
+at SS in run r11. That is the least hold slack of any ``edge_i_ready`` path,
+so the budget's 0 ps minimum stands as written. At SS the output setup slack
+is +276.3 ps (``edge_o_valid``) and the output hold slack +82.7 ps
+(``reg_o_rdata[27]``), both from run r11's sign-off in func mode.
 
 The block's constraints read the budgets like this for the edge port:
 
@@ -507,7 +519,7 @@ Scan
 ----
 
 Scan is full. Every functional flop except the synchronizers is a scan flop
-(7,798 of the 7,808 flops in run r10), and the chains keep to one clock
+(7,798 of the 7,808 flops in run r11), and the chains keep to one clock
 domain. Clock gates take ``scan_en`` as their test enable, so every gated
 clock runs during shift.
 
@@ -524,26 +536,22 @@ Chain        Clock    Flops  Polarity
 7            reg_clk  76     true
 ===========  =======  =====  ============
 
-The lengths were traced on the routed database of run r10 by the project's
-floorplan check, run on its own after the sign-off run, from each
-``scan_in`` pin through the scan inputs and the buffers between them to its
-``scan_out`` pin. The scan flops have only an inverted output, so the data
-inverts at each stage and a chain of odd length inverts as a whole. The
-chains are ordered by clock gate and location after placement, so their
-order changes from run to run, and test patterns must come from the netlist
-of the run being integrated.
+The lengths were traced on the routed database of run r11 by the project's
+floorplan check, from each ``scan_in`` pin through the scan inputs and the
+buffers between them to its ``scan_out`` pin. The scan flops have only an
+inverted output, so the data inverts at each stage and a chain of odd length
+inverts as a whole. The chains are ordered by clock gate and location after
+placement, so their order changes from run to run, and test patterns must
+come from the netlist of the run being integrated.
 
 Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns
 (100 MHz). The longest chain takes 1,104 shift cycles (11.0 us) to load.
 With ``scan_mode`` at 1 the reset pins drive the logic directly, bypassing
 the synchronizers, so the tester controls reset. The shift test of the
-project holds both reset pins high. In run r10 shift met setup at every
-corner (+403.8 ps at SS) and missed hold at every corner on one path, from
-``scan_in[1]`` to ``u_walker.box_x_negated[1]_reg/SI`` (-5.0 ps at SS,
--0.1 ps at TT and -3.1 ps at FF). Until that path is repaired, the tester
-must change ``scan_in[1]`` at least 5.1 ps after the clock edge at the mean
-register arrival, later than the budget's 0 ps minimum. In operation
-``scan_en`` and ``scan_mode`` must be tied to 0.
+project holds both reset pins high. In run r11 shift met setup at every
+corner (+403.8 ps at SS) and hold at every corner, by +3.7 ps at SS, +2.6 ps
+at TT and +1.4 ps at FF. In operation ``scan_en`` and ``scan_mode`` must be
+tied to 0.
 
 Throughput and latency
 ----------------------
@@ -552,7 +560,7 @@ The sustained workload is a periodic water box of 450 atoms with a 5 A
 cutoff and 3 x 3 x 3 cells, run on the RTL testbench with the engine always
 ready. The block is built with two candidate lanes.
 
-.. list-table:: Sustained workload (run r10, RTL testbench at 941 ps)
+.. list-table:: Sustained workload (run r11, RTL testbench at 941 ps)
    :header-rows: 1
 
    * - Figure
@@ -568,8 +576,8 @@ ready. The block is built with two candidate lanes.
    * - Peak output
      - one edge a cycle
 
-The figures come from the workload log of run r10's sign-off bench. They are
-the same as those of runs r07 and r08.
+The figures come from the workload log of run r11's sign-off bench. They are
+the same as those of runs r07, r08 and r10.
 
 The latency of the first edge of a run is measured on the same workload by
 ``make latency``. It builds the RTL testbench with a probe module beside it,
@@ -585,7 +593,7 @@ sign-off or CI. The figures below come from that run on the RTL of commit
 a70eca9. The first survivor comes from the first issued group, 7 cycles
 after it, as in the specification's pipeline.
 
-.. list-table:: First-edge latency (RTL of run r10, workload, clk cycles)
+.. list-table:: First-edge latency (RTL a70eca9, workload, clk cycles)
    :header-rows: 1
 
    * - Interval
@@ -609,7 +617,7 @@ Hand-off views
 --------------
 
 The folder ``views/`` holds the small views that the top level reads, at
-present those of run r10. The large ones are built by ``make views`` into
+present those of run r11. The large ones are built by ``make views`` into
 ``build/exshaw_nlf/views/`` and are not committed.
 
 .. list-table::
@@ -642,16 +650,19 @@ present those of run r10. The large ones are built by ``make views`` into
      - Flat timing of the top level with the block's parasitics, one
        extraction for every corner
 
-The Liberty models of run r10 take each input's setup and hold, with the
-5% OCV, and each output's clock-to-output from the block's own paths. The
-clock-to-output is without OCV, because the level above derates it. A
-model has one clock-to-output table for each output edge, from the latest
-path, so hold into the engine and the DMA fabric must come from flat timing
-across the hierarchy. The models were written in func mode, so shift at the
-top level is timed flat or left to the block's own sign-off. Views carry
-the misses of the run that made them. Run r10's sign-off found one, the
-shift hold path from ``scan_in[1]`` given under Scan, which the func-mode
-models do not show.
+The Liberty models of run r11 take each input's setup and hold, with the 5%
+OCV, and each output's clock-to-output from the block's own paths. The
+clock-to-output is without OCV, because the level above derates it. Since
+run r11 each clock-to-output table is matched to the block's path at the
+load where a reader of the model looks it up, which is the constraints' 4 fF
+plus the output pin's own capacitance. ``make compare_views`` passes at SS
+and at FF, with each of the 992 arc values within 3.0 ps of the block's
+paths. A model has one clock-to-output table for each output edge, from the
+latest path, so hold into the engine and the DMA fabric must come from flat
+timing across the hierarchy. The models were written in func mode, so shift
+at the top level is timed flat or left to the block's own sign-off. Views
+carry the misses of the run that made them, and run r11's sign-off found
+none.
 
 .. Hand-off file names, written by the views target. Change them here only.
 
