@@ -112,8 +112,36 @@ Area is the standard-cell area without taps and fill.
      - 54,337
      - 7,769
 
+   * - `r10 <r10_fixed_outline.rst>`_
+     - 632bc3b
+     - 2
+     - GDS and the whole sign-off run on the fixed outline (every check passed but slack: one shift-mode hold path)
+     - +43.6
+     - 0
+     - -5.0 (shift, SS), +5.1 (func, FF)
+     - 0
+     - 0 (deck), 0 router markers
+     - 54,600
+     - 7,792
+   * - `r11 <r11_release.rst>`_
+     - 9f22d51
+     - 2
+     - ECO and later stages again on r10's routed database; SIGNOFF PASS, release 1.0
+     - +43.6
+     - 0
+     - +1.4 (shift, FF), +5.1 (func, FF)
+     - 0
+     - 0 (deck), 0 router markers
+     - 54,600
+     - 7,792
+
+Run r09 started on r10's inputs and was lost with its build machine during
+detailed routing. Its clock-tree figures equal r10's.
+
 Records of the changes that went into r08, each tried on r07's databases
 first: `synthesis without constant flops <r08_synthesis.rst>`_,
 `clock-gate branches of the clk tree <r08_clock_tree.rst>`_,
 `flow timing against sign-off timing <r08_port_reference.rst>`_,
 `the ECO stage <r08_eco.rst>`_ and `the hand-off views <r08_views.rst>`_.
+The hand-off models of r10 and r11 are compared with the block's paths in
+`r10: hand-off timing models <r10_views.rst>`_.

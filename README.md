@@ -15,45 +15,69 @@ lanes. The specification is [doc/plan.rst](doc/plan.rst) and the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 The chip-level integration notes are in [doc/integration.rst](doc/integration.rst).
 
-![Routed layout](runs/r08_final.png)
+![Routed layout](runs/r11_final.png)
 
-The picture shows the finished block of run r08: the four position banks in
+The picture shows the finished block of run r11: the four position banks in
 the west bay, the cell table at the north edge, the interpolation table in
 the north-east corner and the monitor keep-out just right of center.
 
+## Release 1.0
+
+This is release 1.0 of the block, signed off. Run r11 ended `SIGNOFF PASS`
+in `make signoff SIGNOFF_ARGS=--record` at commit 9f22d51, with RTL a70eca9
+(frozen), and the project's own checks passed in the same make call. The
+release run `signoff run signoff/exshaw_nlf.toml --release` then ran on the
+same build at commit 9d4bdfc, which added only the renewed figures of
+[runs/signoff.csv](runs/signoff.csv) and an empty pending list, and it
+passed every release bar:
+
+```
+PASS  record       19 of 19 items passed, 0 s
+SIGNOFF PASS exshaw_nlf: 30 passed; not applicable: frozen, antenna, levels, faults
+```
+The record is [runs/r11_release.rst](runs/r11_release.rst).
+
+Release 1.0 contains the RTL, the testbench and reference model, the flow
+from RTL to GDS with the ECO stage, the constraints for the func and shift
+modes, the committed hand-off views in [views/](views) and the integration
+notes ([doc/integration.rst](doc/integration.rst)). `make views` builds the
+GDS, the netlists (with and without supply pins) and the SPEF beside them.
+
+| View | File | Use |
+|---|---|---|
+| Abstract | views/exshaw_nlf.lef | Placement and routing at the top level, with the M9 straps as VDD and VSS pins and the keep-out |
+| Timing models | views/exshaw_nlf_ss.lib, views/exshaw_nlf_ff.lib | Top-level timing at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), func mode, propagated clocks |
+| Constraints | views/exshaw_nlf_func.sdc, views/exshaw_nlf_shift.sdc | The block's constraints as signed off |
+| Port budgets | views/exshaw_nlf_budgets.txt | The delays the top level must give each port |
+| Pin orders | views/exshaw_nlf_pins_west.txt, _east, _north, _south | Load port west, edge port east, register port and clocks north, scan south |
+| Layout, netlists, parasitics | build/exshaw_nlf/views/exshaw_nlf.gds, .v, _pwr.v, .spef | Streaming, LVS at the top (the _pwr netlist) and flat timing |
+
 ## Targets and results
 
-The figures come from run r08, whose flow is that of commit 97ea2d2 and
-whose RTL is that of 6015ca1, with one whole run of `signoff run
-signoff/exshaw_nlf.toml --record` on it. The block is **not signed off**.
-That run passed every check of the command, and its verdict was SIGNOFF
-FAIL only because three rows of [signoff/pending](signoff/pending), left
-from run r07, no longer had anything failing under them; they are removed.
-But r08 was built on the wrong outline: its floorplan sized the die again
-from the smaller netlist, so the die is 179.928 x 128.520 um instead of the
-181.494 x 129.600 um fixed at RTL freeze, and the project's floorplan check
-fails it. The floorplan now takes the fixed outline, and the block must be
-built again on it. The four-state simulation also failed on r08's RTL,
-which Icarus could not elaborate; commit a70eca9 writes those registers
-with constant indices and generate loops (same function), and the
-simulation passes on it.
+The figures come from run r11 and its sign-off run at commit 9f22d51. r11
+reran the ECO stage and the stages after it on the routed database of run
+r10, which was built from an empty folder at commit 632bc3b with the same
+inputs for every earlier stage. The SRAM views are typical only, so the
+figures that rest on them (SRAM paths, power and IR drop) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func mode | 941 ps at SS with OCV, 28 ps uncertainty | setup +51.1 ps at SS, +230.6 at TT, +274.6 at FF | r08, signoff slack |
-| Hold, func mode | every corner, 8 ps uncertainty | +12.0 ps at SS, +11.8 at TT, +5.4 at FF | r08, signoff slack |
-| Shift mode | 10 ns, every corner | setup +327.5 ps at SS, hold as in func | r08, signoff slack |
-| Sustained workload | issue in at least 95% of cycles | 99.9% (water box, 450 atoms, RTL bench) | r08, signoff bench |
-| Size | about 50,000 placed cells (estimate) | 54,337 placed cells, 51,631 at synthesis | r08 |
-| Outline | 1.4:1, 54% at synthesis, fixed at RTL freeze (181.494 x 129.600 um) | **179.928 x 128.520 um**, 56.0% utilization | r08, check_floorplan |
-| Keep-out | no cells, no wires below M5 | 0 cells, 0 wire shapes below M5 | r08, check_floorplan |
-| Vt mix | SLVT at most 28% of cells | 0.2% | r08, vt_share |
-| Stall loop | one cycle, no exception | 276.3 ps worst slack (SS, OCV, extracted) | r08, loop_report |
-| IR drop | 3% per rail | 0.60% VDD, 0.69% VSS at 42.55 mW (workload, TT) | r08, signoff ir |
-| DRC | kit deck clean | 0 violations | r08, signoff drc |
-| LVS | pins and ports on their nets | clean, SRAMs as black boxes | r08, signoff lvs |
-| Routing | no router marker | 0 violations | r08, signoff routing |
-| Clock tree | skew and port-register offset | clk skew 35.7 ps at SS, port registers within 14.3 ps of the mean (47.05 allowed) | r08, signoff clocks |
+| Clock, func mode | 941 ps at SS with OCV, 28 ps uncertainty | setup +43.6 ps at SS, +202.2 at TT, +257.5 at FF | r11, signoff slack |
+| Hold, func mode | every corner, 8 ps uncertainty | +21.4 ps at SS, +12.5 at TT, +5.1 at FF | r11, signoff slack |
+| Shift mode | 10 ns, every corner | setup +403.8 ps at SS; hold +3.7 ps at SS, +2.6 at TT, +1.4 at FF | r11, signoff slack |
+| Sustained workload | issue in at least 95% of cycles | 99.9% (water box, 450 atoms, RTL bench) | r11, signoff bench |
+| Latency | bank address to survivor written in at most 9 cycles | 7 cycles from the first issue to its survivor written, 37 from start to the first `edge_o_valid` (RTL a70eca9) | `make latency` |
+| Size | about 50,000 placed cells (estimate) | 54,600 placed cells, 51,806 at synthesis | r11 |
+| Outline | 1.4:1, 54% at synthesis, fixed at RTL freeze (181.494 x 129.600 um) | 181.494 x 129.600 um, 55.1% utilization | r11, check_floorplan |
+| Keep-out | no cells, no wires below M5 | 0 cells, 0 wire shapes below M5 | r11, check_floorplan |
+| Vt mix | SLVT at most 28% of cells | 0.2% | r11, vt_share |
+| Stall loop | one cycle, no exception | 268.3 ps worst slack (SS, OCV, extracted) | r11, loop_report |
+| IR drop | 3% per rail | 0.60% VDD, 0.63% VSS at 42.51 mW (workload, TT) | r11, signoff ir |
+| DRC | kit deck clean | 0 violations | r11, signoff drc |
+| LVS | pins and ports on their nets | clean, SRAMs as black boxes | r11, signoff lvs |
+| Routing | no router marker | 0 violations | r11, signoff routing |
+| Clock tree | skew and port-register offset | clk skew 45.6 ps at SS, port registers within 10.3 ps of the mean (47.05 allowed) | r11, signoff clocks |
+| Hand-off models | within a few ps of the block's paths | 992 arc values at SS and at FF within 3.0 ps | r11, `make compare_views` |
 
 ## Closed and open
 
@@ -62,10 +86,9 @@ full size; the testbench (nine runs, every edge compared with the model);
 coverage (99.6% of lines, 99.2% of branches) and mutants (29 of 30 and 19 of
 20 caught), both in CI; the flow from RTL to GDS with floorplan, pins, power
 grid, scan chains, clock tree, routing, an ECO stage on the routed database
-and fill; the hand-off views (`make views`, committed in [views/](views)
-and held equal to the built ones by the sign-off run); the integration
-notes ([doc/integration.rst](doc/integration.rst)); whole sign-off runs in
-both modes with a figure for every check (r06, r07, r08).
+and fill; the hand-off views, held equal to the built ones by the sign-off
+run; the integration notes; and the whole sign-off run, `SIGNOFF PASS` in
+run r11 with nothing on the pending list.
 
 Synthesis runs the stock optimizations, and three register fields that
 never change were narrowed after the RTL freeze, with the synthesis report
@@ -73,12 +96,22 @@ as the reason. The RTL is frozen again at its last change, a70eca9, and the
 outline stays as it was fixed at the first freeze. The block is one level,
 so its flat timing is the level's own timing.
 
-Open, each a row in [signoff/pending](signoff/pending) where it is a miss:
-the block has not been built on the fixed outline since r07, and no whole
-sign-off run has passed on one build. Release 1.0 waits for that build.
-Also open: the integration notes give r08's figures, and their trial top
-level used r07's abstract; the mutant survivors (a held SRAM address bit
-and a redundant reset on edge_sent) stay listed.
+Open: nothing is on [signoff/pending](signoff/pending). These weaknesses
+stay listed:
+
+- r11 was not built from an empty folder in one `make signoff` call. Its
+  stages up to route come from run r10, which was, and their input hashes
+  are equal.
+- Shift-mode hold at FF keeps 1.4 ps on the path from `scan_in[1]`, below
+  the ECO stage's 5 ps margin. The global-route estimate can read long nets
+  as much as 36 ps better for hold than the extracted wires
+  ([runs/r10_fixed_outline.rst](runs/r10_fixed_outline.rst)).
+- Two mutants survive: a held SRAM address bit and a redundant reset on
+  `edge_sent`.
+- The sign-off rtl check rests 78 of 24,525 compare points on 20,000 random
+  cycles rather than a proof, and equivalence is checked with scan_en and
+  scan_mode at 0 only.
+- The sign-off DRC ran the deck on 50 of the die's 247 windows.
 
 ## Tools
 
@@ -101,6 +134,9 @@ database and the project's own checks.
 | `make views` | The hand-off views in `build/exshaw_nlf/views`: GDS, abstract, netlists, Liberty at SS and FF, SPEF, SDC by mode, port budgets and pin orders |
 | `make signoff` | The flow to GDS and the hand-off views, then the sign-off command and the project's own checks on the routed database |
 | `make checks` | Floorplan and scan targets, scan shift, four-state simulation, Vt share, stall-loop path |
+| `make compare_views` | The Liberty models against the block's own port paths, after `make views` |
+| `make trial_top` | Four instances on a trial top level, placed and strapped as the integration notes show, after `make views` |
+| `make latency` | First-edge latency on the sustained workload, from the testbench |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 tests/gen_cases.py` | Regenerates the test cases from the reference model |
 
