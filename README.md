@@ -35,6 +35,7 @@ passed every release bar:
 PASS  record       19 of 19 items passed, 0 s
 SIGNOFF PASS exshaw_nlf: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
+
 The record is [runs/r11_release.rst](runs/r11_release.rst).
 
 Release 1.0 contains the RTL, the testbench and reference model, the flow
