@@ -280,5 +280,35 @@ ci_layout:
 	$(MAKE) early
 	$(MAKE) check_floorplan check_floorplan_fails vt_share loop_report fourstate scan_shift
 
+# ECO 1: the HELD register
+#
+# The ECO reads a copy of the release 1.0 sources under the build folder
+# with the patches in eco/ applied, while rtl/ and tb/ stay as released.
+# The copy is redone only when the hash of the patches and the copied
+# files changes.
+ECO1_DIR     := $(BUILD_DIR)/exshaw_nlf_eco1
+ECO1_SRC     := $(ECO1_DIR)/src
+ECO1_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO1_COPIED  := $(sort $(shell find rtl tb models -type f))
+ECO1_PATCH   := patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
+
+.PHONY: eco1_src
+eco1_src: $(ECO1_SRC)/patched.hash
+
+$(ECO1_DIR)/src_inputs.hash: FORCE
+	$(call hash_inputs,$(ECO1_PATCHES) $(ECO1_COPIED),$(ECO1_PATCHES) $(ECO1_COPIED),patch --version)
+
+# Patched in a folder of its own and moved into place only when every hunk
+# applied, so that a failed patch leaves no copy to read
+$(ECO1_SRC)/patched.hash: $(ECO1_DIR)/src_inputs.hash
+	rm -rf $(ECO1_SRC) $(ECO1_SRC).new
+	mkdir -p $(ECO1_SRC).new
+	cp -R rtl tb models $(ECO1_SRC).new/
+	for file in $(ECO1_PATCHES); do \
+	  $(ECO1_PATCH) -d $(ECO1_SRC).new -i $(CURDIR)/$$file || { echo "eco1_src: $$file does not apply"; exit 1; }; \
+	done
+	mv $(ECO1_SRC).new $(ECO1_SRC)
+	cp $< $@
+
 clean:
 	rm -rf $(OUT)
