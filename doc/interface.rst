@@ -74,6 +74,9 @@ request and the acknowledge each cross a two-flop synchronizer.
 Registers
 ---------
 
+The map below is that of release 1.1. Release 1.0 has no HELD, so there
+0x0E reads 0 and ignores writes like any unlisted address.
+
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes,
 and bits outside the listed fields read 0.
 The parameter registers (0x03 to 0x0A) ignore writes while a run is active,
@@ -103,6 +106,9 @@ Address  Name         Type  Reset         Fields
                                           last, both included
 0x0D     EDGES        RO    0             Edges transferred in the last or current
                                           run
+0x0E     HELD         RO    0             Cycles of the last or current run in
+                                          which edge_o_valid was 1 and
+                                          edge_i_ready 0
 =======  ===========  ====  ============  ==========================================
 
 Refusal causes in STATUS, one bit each, all that apply are set:
@@ -121,12 +127,28 @@ Bit  Cause
 Because SEG_SHIFT is at most 22, a CUTOFF_SQ of 2^28 or more always sets
 bit 12 as well as bit 11.
 
-A start that passes the checks clears DONE, REFUSED, the causes and the three
+A start that passes the checks clears DONE, REFUSED, the causes and the four
 counters, and sets BUSY. A refused start sets REFUSED and its causes, clears
 DONE and starts nothing. When the run ends, BUSY falls and DONE rises. ISSUED
 counts the groups with at least one unmasked lane, not the masked center
 reads. During a run ACTIVE reads the cycles from the first issued group to
 the latest one, and it stays 0 in a run that issues no group. The sustained-workload figure is issue_pct = 100 x ISSUED / ACTIVE.
+
+HELD counts the cycles in which the engine holds a record back. Every rising
+edge of clk at which edge_o_valid is 1 and edge_i_ready is 0 adds one, so a
+record that waits five cycles before the engine takes it adds 5 to HELD and 1
+to EDGES. A run that ends with HELD at 0 was never back-pressured at the
+output, which is the condition of the sustained-workload figure. HELD stops
+at 0xFFFFFFFF (2^32 - 1 held cycles, about 4.04 s at 1.0625 GHz) and stays
+there until a passing start or a core reset clears it.
+
+A read takes a register's value at the clk edge at which the core performs
+the access. EDGES and HELD see the port through two registers before their
+counter, so a read at edge n counts the port edges up to n - 3, and it lags
+the port by exactly three clk cycles. Because the access is performed after
+reg_i_req rises and before reg_o_ack rises, a read of HELD returns at least
+the held cycles before the rise of reg_i_req and at most those before the
+rise of reg_o_ack.
 
 Loading the memories
 --------------------
@@ -159,8 +181,16 @@ Requests that meet
 Case                                           Outcome
 =============================================  =====================================
 Parameter write (0x03 to 0x0A) during a run     Ignored, acknowledged as usual
-Register read during a run                     Returns the current value; counters
-                                               count on
+Register read during a run                     Returns the value at the access,
+                                               EDGES and HELD with their lag;
+                                               counters count on
+Core reset at the edge a counter moves         The reset wins and the counter reads 0
+Passing start at the edge HELD or EDGES moves  Not possible: a start is taken only
+                                               while no run is active, and BUSY falls
+                                               no earlier than the last count of a run
+Held cycle or transfer at the end of a run     Counted by the edge at which DONE
+                                               rises, so a read after one that shows
+                                               DONE returns the final count
 Start during a run                             Ignored; BUSY stays 1
 Load beat during a run                         Not possible: load_o_ready is 0
 Start and a load beat in one cycle             The beat is written before the run

@@ -564,3 +564,14 @@ but the mapped logic came out at 51,806 cells, with the same 7,808 flops.
 The RTL is frozen at commit a70eca9, the last change to ``rtl/``. A later
 RTL change needs a reason from a report, a review or a failing test, and is
 recorded with that reason.
+
+Release 1.1 adds one read-only register, HELD at 0x0E, as ECO 1 on the
+routed database of release 1.0. ``rtl/`` stays as frozen, and the RTL change
+is a patch that ``make eco1_src`` applies to a copy of the sources in the
+build folder. In ``nlf_regs``, ``edge_valid_q`` takes edge_o_valid, and
+``held_q`` is set when ``edge_valid_q`` is 1 and ``edge_sent``, the
+transfer flag of ``nlf_edge_out``, is 0. ``held_count`` counts ``held_q``
+as ``edge_count`` counts ``edge_sent_q``, so HELD follows the port with the
+same delay as EDGES. Both inputs of ``held_q`` are registers, so
+edge_i_ready gets no new load on its short path to the output register's
+enables.
