@@ -1,3 +1,4 @@
+HELD register (0x0E) on the release 1.0 RTL
 diff --git a/rtl/exshaw_nlf.sv b/rtl/exshaw_nlf.sv
 index db87b27..275bbe5 100644
 --- a/rtl/exshaw_nlf.sv
