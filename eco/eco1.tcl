@@ -1,0 +1,496 @@
+# ECO 1 on release 1.0's routed database: the cells and connections of the
+# netlist difference, placed in free sites, stitched into a scan chain,
+# clocked from existing leaf buffers and routed net by net
+source flow/setup.tcl
+source flow/reports.tcl
+set out $::env(STAGE_DIR)
+set reports $out/reports
+file mkdir $reports
+set summary $reports/5_eco1_summary.txt
+file delete $summary
+source $out/eco1_patch.tcl
+
+proc note {text} {
+  set channel [open $::summary a]
+  puts $channel $text
+  close $channel
+  puts $text
+}
+
+set ::clock_tree_built 1
+open_stage $::env(ECO_START)
+set_dont_use $dont_use
+unset_dont_use {*/HB*xp67_ASAP7_75t_*}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+note "Start: $::env(ECO_START), [llength [$block getInsts]] instances"
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
+
+# Status of every start cell, so that legalization moves only new ones
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+
+# Guides for all nets from a fresh global route, so that the incremental
+# one below routes only what the edits touch
+pin_access
+global_route -congestion_iterations 50 -allow_congestion
+global_route -start_incremental
+
+# Instance names as the database keeps them, with bus brackets escaped
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Database net of a reference from the patch: a new net, an old driver
+# pin (ahead of any buffers that synthesis put behind it), or a port. An
+# input port reaches the logic through its port buffer, so a new load
+# goes on the buffer's output.
+proc reference_net {reference} {
+  global block
+  switch [lindex $reference 0] {
+    new {
+      return [$block findNet [lindex $reference 1]]
+    }
+    old {
+      lassign $reference kind name pin chain
+      foreach candidate [concat [list [list $name $pin]] [lreverse $chain]] {
+        set inst [$block findInst [db_name [lindex $candidate 0]]]
+        if {$inst ne "NULL"} {
+          set net [[$inst findITerm [lindex $candidate 1]] getNet]
+          if {$net ne "NULL"} {
+            return $net
+          }
+        }
+      }
+      error "no net in the database for $reference"
+    }
+    port {
+      set net [[$block findBTerm [lindex $reference 1]] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      return $net
+    }
+    const {
+      error "constant connection $reference: the patch ties no pin"
+    }
+  }
+  error "unknown reference $reference"
+}
+
+# Cells and nets of the patch. New flops become scan flops at once, with
+# SDFH in place of DFFHQN as at the floorplan.
+set changed_nets [dict create]
+foreach net_name $eco_nets {
+  odb::dbNet_create $block $net_name
+}
+set added {}
+foreach entry $eco_cells {
+  lassign $entry name master_name
+  if {[regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+    set master_name SDFH${drive}_ASAP7_75t_$vt
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  lappend added [odb::dbInst_create $block $master [db_name $name]]
+}
+foreach entry $eco_connections {
+  lassign $entry name pin reference
+  set net [reference_net $reference]
+  [[$block findInst [db_name $name]] findITerm $pin] connect $net
+  dict set changed_nets [$net getName] $net
+}
+foreach entry $eco_rewires {
+  lassign $entry name pin reference
+  set iterm [[$block findInst [db_name $name]] findITerm $pin]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  set net [reference_net $reference]
+  $iterm connect $net
+  dict set changed_nets [$old_net getName] $old_net
+  dict set changed_nets [$net getName] $net
+}
+note "Patch: [llength $eco_cells] cells, [llength $eco_nets] nets, [llength $eco_connections] connections,\
+  [llength $eco_rewires] existing pins connected again"
+
+# First places: each new cell at the mean of the cells that it connects
+# to, repeated so that cells among new cells settle between them
+proc neighbours {inst} {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$net getITermCount] > 40} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend result [$other getInst]
+      }
+    }
+  }
+  return $result
+}
+
+set die [$block getCoreArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+array set place_x {}
+array set place_y {}
+foreach inst $added {
+  set place_x([$inst getName]) $centre_x
+  set place_y([$inst getName]) $centre_y
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $added {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach other [neighbours $inst] {
+      set other_name [$other getName]
+      if {[info exists place_x($other_name)]} {
+        set weight 1.0
+        set x $place_x($other_name)
+        set y $place_y($other_name)
+      } else {
+        set weight 3.0
+        lassign [$other getLocation] x y
+      }
+      set sum_x [expr {$sum_x + $weight * $x}]
+      set sum_y [expr {$sum_y + $weight * $y}]
+      set count [expr {$count + $weight}]
+    }
+    if {$count > 0} {
+      set place_x([$inst getName]) [expr {round($sum_x / $count)}]
+      set place_y([$inst getName]) [expr {round($sum_y / $count)}]
+    }
+  }
+}
+foreach inst $added {
+  $inst setLocation $place_x([$inst getName]) $place_y([$inst getName])
+  $inst setPlacementStatus PLACED
+}
+
+# Clock and scan enable of each new flop from the nearest start flop of
+# the same clock, whose leaf net it joins. The root is followed up the
+# buffers to the clock port or a clock gate.
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] > 0 ? [[lindex $bterms 0] getName] : ""}]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set flop_sites {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact [lmap name $eco_flops {db_name $name}] [$inst getName]] < 0} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    lappend flop_sites [list $inst $x $y [clock_root $clock_net]]
+  }
+}
+
+set scan_enable_nets {}
+foreach entry $eco_clock_pins {
+  lassign $entry name pin reference
+  set flop [$block findInst [db_name $name]]
+  if {[lindex $reference 0] eq "port"} {
+    set root [lindex $reference 1]
+  } elseif {[lindex $reference 0] eq "old"} {
+    set root [db_name [lindex $reference 1]]
+  } else {
+    error "clock of $name comes from new logic: $reference"
+  }
+  lassign [$flop getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach site $flop_sites {
+    lassign $site other other_x other_y other_root
+    if {$other_root ne $root} {
+      continue
+    }
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no start flop clocked from $root"
+  }
+  set clock_net [[$best findITerm CLK] getNet]
+  [$flop findITerm CLK] connect $clock_net
+  dict set changed_nets [$clock_net getName] $clock_net
+  set enable_net [[$best findITerm SE] getNet]
+  [$flop findITerm SE] connect $enable_net
+  dict set changed_nets [$enable_net getName] $enable_net
+  note [format "Clock of %s: %s (leaf of %s, %.1f um away)" $name [$clock_net getName] $root \
+    [expr {$best_distance / double($dbu)}]]
+}
+
+# Scan: the new flops join the chain at the start flop nearest to their
+# centre that has the same clock root, between it and the link that feeds
+# it, in nearest-neighbour order
+if {[llength $eco_flops] > 0} {
+  set sum_x 0
+  set sum_y 0
+  set new_flops {}
+  foreach name $eco_flops {
+    set inst [$block findInst [db_name $name]]
+    lappend new_flops $inst
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set mean_x [expr {$sum_x / [llength $new_flops]}]
+  set mean_y [expr {$sum_y / [llength $new_flops]}]
+  set root [clock_root [[[lindex $new_flops 0] findITerm CLK] getNet]]
+
+  set best ""
+  set best_distance 1e18
+  foreach site $flop_sites {
+    lassign $site other other_x other_y other_root
+    if {$other_root ne $root} {
+      continue
+    }
+    set feed [[$other findITerm SI] getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[clock_root [[[$driver getInst] findITerm CLK] getNet]] ne $root} {
+      continue
+    }
+    set distance [expr {abs($other_x - $mean_x) + abs($other_y - $mean_y)}]
+    if {$distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no chain link between flops clocked from $root"
+  }
+
+  set feed [[$best findITerm SI] getNet]
+  lassign [[[$feed getFirstOutput] getInst] getLocation] x y
+  set order {}
+  set left $new_flops
+  while {[llength $left] > 0} {
+    set nearest 0
+    set nearest_distance 1e18
+    for {set k 0} {$k < [llength $left]} {incr k} {
+      lassign [[lindex $left $k] getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $k
+        set nearest_distance $distance
+      }
+    }
+    set inst [lindex $left $nearest]
+    lappend order $inst
+    set left [lreplace $left $nearest $nearest]
+    lassign [$inst getLocation] x y
+  }
+
+  set previous $feed
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set si [$best findITerm SI]
+  $si disconnect
+  $si connect $previous
+  dict set changed_nets [$feed getName] $feed
+  dict set changed_nets [$previous getName] $previous
+  note "Scan: [llength $order] flops between [[[$feed getFirstOutput] getInst] getName] and [$best getName]"
+}
+
+# Legal places for the new cells only
+proc lock_start {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc unlock_start {} {
+  dict for {name status} $::start_status {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+lock_start
+detailed_placement
+unlock_start
+check_placement -verbose
+global_connect
+
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  set moved [expr {(abs($x - $place_x([$inst getName])) + abs($y - $place_y([$inst getName]))) / double($dbu)}]
+  lappend moves $moved
+}
+note [format "Legalization moved the new cells by %.1f um at most" [tcl::mathfunc::max {*}$moves]]
+
+# Changed nets lose their wires and get new guides
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires $changed_nets
+global_route -end_incremental -congestion_report_file $reports/5_eco1_congestion.rpt
+
+# Parasitics: global-route estimates on the nets that the patch touched,
+# and the start database's extraction on every other net. Estimates on
+# all nets put an untouched scan path of run r10 70 ps below its extracted
+# hold slack.
+proc read_start_parasitics {} {
+  estimate_parasitics -global_routing
+  set skip [dict create]
+  dict for {name net} $::changed_nets {
+    dict set skip [string map {\\ {}} $name] 1
+  }
+  set channel [open $::env(ECO_START_SPEF)]
+  set text [read $channel]
+  close $channel
+  set header_end [string first "\n*D_NET" $text]
+  set codes [dict create]
+  foreach {all code name} [regexp -all -inline -line {^(\*\d+) (\S+)$} [string range $text 0 $header_end]] {
+    if {[dict exists $skip [string map {\\ {}} $name]]} {
+      dict set codes $code 1
+    }
+  }
+  set kept [string range $text 0 $header_end]
+  set dropped 0
+  set position [expr {$header_end + 1}]
+  while {1} {
+    set end [string first "\n*END\n" $text $position]
+    if {$end < 0} {
+      break
+    }
+    set section [string range $text $position [expr {$end + 6}]]
+    if {[dict exists $codes [lindex $section 1]]} {
+      incr dropped
+    } else {
+      append kept $section
+    }
+    set position [expr {$end + 7}]
+  }
+  set filtered $::reports/5_eco1_start.spef
+  set channel [open $filtered w]
+  puts -nonewline $channel $kept
+  close $channel
+  read_spef -corner slow $filtered
+  read_spef -corner fast $filtered
+  note "Start parasitics: $::env(ECO_START_SPEF) without [dict size $codes] changed nets ($dropped sections dropped)"
+}
+
+# Repair on those parasitics, limited to the new cells and the nets that
+# the patch touched. Every other cell and net is dont_touch.
+read_start_parasitics
+read_sdc constraints/exshaw_nlf.sdc
+report_slack_summary $summary "Patched, global route, before repair"
+
+proc hold_start {flag} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_status [$inst getName]]} {
+      $inst setDoNotTouch $flag
+    }
+  }
+  foreach net [$::block getNets] {
+    if {![dict exists $::changed_nets [$net getName]]} {
+      $net setDoNotTouch $flag
+    }
+  }
+}
+hold_start 1
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 12
+lock_start
+detailed_placement
+unlock_start
+set_placement_padding -global -left 0 -right 0
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend repair_cells $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+}
+destroy_wires $changed_nets
+global_route -end_incremental -congestion_report_file $reports/5_eco1_congestion.rpt
+global_connect
+read_start_parasitics
+report_slack_summary $summary "Patched, global route, after repair"
+note "Repair cells: [llength $repair_cells]"
+hold_start 0
+
+# Detailed route of the changed nets only. Every other net keeps its
+# wires and loses its guides, because the router routes again each net
+# that has guides.
+foreach net [$block getNets] {
+  if {![dict exists $changed_nets [$net getName]]} {
+    $net clearGuides
+  }
+}
+note "Nets to route: [dict size $changed_nets]"
+set channel [open $reports/5_eco1_nets.txt w]
+puts $channel [join [lsort [dict keys $changed_nets]] \n]
+close $channel
+
+detailed_route -output_drc $reports/5_eco1_drc.rpt -droute_end_iter 20 -verbose 1
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/5_eco1_antennas.txt] > 0 && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $reports/5_eco1_drc.rpt -droute_end_iter 20 -verbose 1
+  incr antenna_rounds
+}
+set markers [drt::detailed_route_num_drvs]
+note "Detailed route markers: $markers"
+write_db $out/5_route.odb
