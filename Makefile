@@ -233,16 +233,18 @@ trial_top:
 # Hand-off timing models against the block's own port paths, one corner a
 # session. It reads what make views wrote and depends on nothing, so it
 # never rebuilds a stage. COMPARE_LIB_SS and COMPARE_LIB_FF name other
-# models. Not part of CI.
-COMPARE_LIB_SS ?= $(VIEWS)/$(DESIGN)_ss.lib
-COMPARE_LIB_FF ?= $(VIEWS)/$(DESIGN)_ff.lib
+# models, and COMPARE_STAGE another build (make compare_views
+# COMPARE_STAGE=build/exshaw_nlf_eco1 for the ECO). Not part of CI.
+COMPARE_STAGE  ?= $(OUT)
+COMPARE_LIB_SS ?= $(COMPARE_STAGE)/views/$(DESIGN)_ss.lib
+COMPARE_LIB_FF ?= $(COMPARE_STAGE)/views/$(DESIGN)_ff.lib
 .PHONY: compare_views
 compare_views: | $(LIBS)
 	@mkdir -p $(OUT)/logs
 	status=0; \
 	for run in SS:$(COMPARE_LIB_SS) FF:$(COMPARE_LIB_FF); do \
 	  corner=$${run%%:*}; \
-	  CORNER=$$corner COMPARE_LIB=$${run#*:} openroad -no_init -no_splash -exit -threads 4 scripts/compare_views.tcl \
+	  CORNER=$$corner COMPARE_STAGE=$(COMPARE_STAGE) COMPARE_LIB=$${run#*:} openroad -no_init -no_splash -exit -threads 4 scripts/compare_views.tcl \
 	    > $(OUT)/logs/compare_views_$$corner.log 2>&1 || status=1; \
 	  grep "^compare views" $(OUT)/logs/compare_views_$$corner.log || { echo "compare views FAIL: no verdict at $$corner"; status=1; }; \
 	done; \

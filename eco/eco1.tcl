@@ -431,7 +431,7 @@ proc hold_start {flag} {
     }
   }
   foreach net [$::block getNets] {
-    if {![dict exists $::changed_nets [$net getName]]} {
+    if {![dict exists $::changed_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
       $net setDoNotTouch $flag
     }
   }
@@ -465,32 +465,217 @@ foreach inst [$block getInsts] {
 }
 destroy_wires $changed_nets
 global_route -end_incremental -congestion_report_file $reports/5_eco1_congestion.rpt
+hold_start 0
 global_connect
 read_start_parasitics
 report_slack_summary $summary "Patched, global route, after repair"
 note "Repair cells: [llength $repair_cells]"
-hold_start 0
 
-# Detailed route of the changed nets only. Every other net keeps its
-# wires and loses its guides, because the router routes again each net
-# that has guides.
-foreach net [$block getNets] {
-  if {![dict exists $changed_nets [$net getName]]} {
-    $net clearGuides
-  }
-}
-note "Nets to route: [dict size $changed_nets]"
-set channel [open $reports/5_eco1_nets.txt w]
+# Detailed route of the changed nets only, in a scratch session from DEF
+# in which every other net is held as special wiring (eco/eco1_route.tcl).
+# Routed in this session with every other net's wires kept, the router
+# also rips up and reroutes neighbours, and run r08's try of that stopped
+# on a kept pin without an access point. A marker that the changed nets
+# cannot clear around a held net sends that net to the next round with
+# its wires taken away.
+note "Changed nets: [dict size $changed_nets]"
+set channel [open $out/eco1_nets.txt w]
 puts $channel [join [lsort [dict keys $changed_nets]] \n]
 close $channel
+write_guides $out/eco1_all.guide
+write_def $out/eco1_placed.def
+write_db $out/5_eco1_placed.odb
 
-detailed_route -output_drc $reports/5_eco1_drc.rpt -droute_end_iter 20 -verbose 1
-set antenna_rounds 0
-while {[check_antennas -report_file $reports/5_eco1_antennas.txt] > 0 && $antenna_rounds < 3} {
-  repair_antennas
-  detailed_route -output_drc $reports/5_eco1_drc.rpt -droute_end_iter 20 -verbose 1
-  incr antenna_rounds
+proc read_markers {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  set pattern {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n}
+  foreach {all type sources} [regexp -all -inline $pattern $text] {
+    set nets {}
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        lappend nets [string range $source 4 end]
+      }
+    }
+    lappend markers [list $type $nets]
+  }
+  return $markers
 }
-set markers [drt::detailed_route_num_drvs]
-note "Detailed route markers: $markers"
+
+set route_nets $changed_nets
+file delete $out/eco1_extra_nets.txt
+for {set round 1} {$round <= 3} {incr round} {
+  file delete $reports/5_eco1_drc.rpt
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $reports/5_eco1_route_$round.log \
+    eco/eco1_route.tcl > /dev/null 2>@1
+  set channel [open $reports/5_eco1_route_$round.log]
+  set route_log [read $channel]
+  close $channel
+  if {![regexp -line {^Detailed route markers: (\d+)} $route_log -> markers]} {
+    error "no marker count in $reports/5_eco1_route_$round.log"
+  }
+  set extra {}
+  if {$markers > 0} {
+    foreach marker [read_markers $reports/5_eco1_drc.rpt] {
+      foreach name [lindex $marker 1] {
+        if {![dict exists $route_nets $name] && [lsearch -exact $extra $name] < 0} {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend extra $name
+          }
+        }
+      }
+    }
+  }
+  note "Route round $round: [dict size $route_nets] nets, $markers markers, [llength $extra] more nets for the next round"
+  if {$markers == 0 || [llength $extra] == 0} {
+    break
+  }
+  set channel [open $out/eco1_extra_nets.txt a]
+  foreach name $extra {
+    puts $channel $name
+    dict set route_nets $name [$block findNet $name]
+  }
+  close $channel
+}
+
+# The changed nets' wires from the scratch session's DEF, path by path.
+# Generated vias that this database lacks are defined from their
+# rectangles.
+set channel [open $out/eco1_routed.def]
+set routed [read $channel]
+close $channel
+set tech [[ord::get_db] getTech]
+
+set vias_start [string first "\nVIAS " $routed]
+set vias_end [string first "\nEND VIAS" $routed]
+set via_rects [dict create]
+if {$vias_start >= 0} {
+  foreach line [split [string range $routed $vias_start $vias_end] \n] {
+    if {[regexp {^\s*- (\S+) (.*)$} $line -> name body]} {
+      dict set via_rects $name [regexp -all -inline {RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $body]
+    }
+  }
+}
+
+proc find_via {name} {
+  global tech block via_rects
+  set via [$tech findVia $name]
+  if {$via ne "NULL"} {
+    return [list tech $via]
+  }
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    if {![dict exists $via_rects $name] || [llength [dict get $via_rects $name]] == 0} {
+      error "via $name is neither in the database nor defined by rectangles"
+    }
+    set via [odb::dbVia_create $block $name]
+    foreach {all layer x1 y1 x2 y2} [dict get $via_rects $name] {
+      odb::dbBox_create $via [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    }
+  }
+  return [list block $via]
+}
+
+set nets_start [string first "\nNETS " $routed]
+set nets_end [string first "\nEND NETS" $routed]
+set encoded 0
+foreach entry [split [string range $routed $nets_start $nets_end] ";"] {
+  if {![regexp {^\s*-\s+(\S+)} $entry -> name]} {
+    continue
+  }
+  if {![dict exists $route_nets $name]} {
+    continue
+  }
+  set net [dict get $route_nets $name]
+  if {![regexp {\+ ROUTED (.*)$} $entry -> routing]} {
+    error "net $name has no route in the scratch session"
+  }
+  regsub {\+ (USE|SOURCE|WEIGHT|NONDEFAULTRULE|SHIELDNET)\M.*$} $routing {} routing
+  set rule [$net getNonDefaultRule]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $routing]]
+  set index 0
+  set layer ""
+  set x 0
+  set y 0
+  set path_open 0
+  while {$index < [llength $tokens]} {
+    set token [lindex $tokens $index]
+    if {$token eq "NEW" || !$path_open} {
+      if {$token eq "NEW"} {
+        incr index
+      }
+      set layer [$tech findLayer [lindex $tokens $index]]
+      incr index
+      if {[lindex $tokens $index] eq "TAPER"} {
+        incr index
+        $encoder newPath $layer ROUTED
+      } elseif {$rule ne "NULL"} {
+        $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+      } else {
+        $encoder newPath $layer ROUTED
+      }
+      set path_open 1
+      continue
+    }
+    if {$token eq "("} {
+      set point {}
+      incr index
+      while {[lindex $tokens $index] ne ")"} {
+        lappend point [lindex $tokens $index]
+        incr index
+      }
+      incr index
+      if {[lindex $point 0] ne "*"} {
+        set x [lindex $point 0]
+      }
+      if {[lindex $point 1] ne "*"} {
+        set y [lindex $point 1]
+      }
+      if {[llength $point] == 3} {
+        $encoder addPoint $x $y [lindex $point 2]
+      } else {
+        $encoder addPoint $x $y
+      }
+      continue
+    }
+    if {$token eq "RECT"} {
+      lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x1 y1 x2 y2
+      $encoder addRect $x1 $y1 $x2 $y2
+      incr index 7
+      continue
+    }
+    if {$token eq "MASK"} {
+      incr index 2
+      continue
+    }
+    lassign [find_via $token] kind via
+    if {$kind eq "tech"} {
+      $encoder addTechVia $via
+    } else {
+      $encoder addVia $via
+    }
+    incr index
+  }
+  $encoder end
+  incr encoded
+}
+if {$encoded != [dict size $route_nets]} {
+  error "routes for $encoded of [dict size $route_nets] nets in the scratch session's DEF"
+}
+note "Nets with new wires: $encoded, of which [expr {$encoded - [dict size $changed_nets]}] for markers"
+
+set antenna_violations [check_antennas -report_file $reports/5_eco1_antennas.txt]
+note "Antenna violations: $antenna_violations"
+if {$markers > 0 || $antenna_violations > 0} {
+  error "the changed nets route with $markers markers and $antenna_violations antenna violations"
+}
 write_db $out/5_route.odb

@@ -14,6 +14,9 @@ if {![info exists ::env(FLOW_HOME)] || ![info exists ::env(BUILD_DIR)]} {
 source flow/setup.tcl
 set corner $::env(CORNER)
 set out $::env(BUILD_DIR)/$design
+if {[info exists ::env(COMPARE_STAGE)] && $::env(COMPARE_STAGE) ne ""} {
+  set out $::env(COMPARE_STAGE)
+}
 set model_lib $out/views/${design}_[string tolower $corner].lib
 if {[info exists ::env(COMPARE_LIB)] && $::env(COMPARE_LIB) ne ""} {
   set model_lib $::env(COMPARE_LIB)

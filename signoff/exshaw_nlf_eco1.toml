@@ -6,7 +6,7 @@ final = "6_final"
 src = "build/exshaw_nlf_eco1/src"
 
 [files]
-synth = "build/exshaw_nlf_eco1/1_synth.v"
+synth = "build/exshaw_nlf_eco1/eco1_synth.v"
 odb = "build/exshaw_nlf_eco1/$final.odb"
 gds = "build/exshaw_nlf_eco1/$final.gds"
 
@@ -64,3 +64,45 @@ reason = "address, direction and write data held on reg_clk while the request is
 workload = "test=workload"
 from_ns = "run_start_ns"
 to_ns = "run_end_ns"
+
+# Release 1.0's repaired database before fill, which the ECO starts from
+[frozen]
+start = "build/exshaw_nlf/5_eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Goals from the netlist difference of the trial synthesis: 236 cells
+# (34 of them flops) and 286 nets to route, 50 of them 1.0's nets that
+# gain or lose a pin. A tenth more cells allows for repair buffers, and
+# twice the nets for neighbours that the router moves.
+[[goal]]
+figure = "cells_added"
+min = 236
+max = 260
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 572
+
+[[rebuilt]]
+committed = "views/eco1/*.lef"
+built = "build/exshaw_nlf_eco1/views/*.lef"
+
+[[rebuilt]]
+committed = "views/eco1/*.lib"
+built = "build/exshaw_nlf_eco1/views/*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/*.sdc"
+built = "build/exshaw_nlf_eco1/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/*.txt"
+built = "build/exshaw_nlf_eco1/views/*.txt"
