@@ -550,6 +550,57 @@ def edge_dense():
     return params, positions, cells, bessel_table(5.0, params.seg_shift)
 
 
+def full_dense():
+    """1,024 atoms over 512 cells: clusters in the cells with even
+    coordinates of an 8 x 8 x 8 grid, up to the last cell, and a scatter of
+    one- and two-atom cells between them. The FIFO fills over the whole walk,
+    so held reads fall on the upper rows of every bank, and the cell table is
+    read up to its last row."""
+    generator = random.Random(6427)
+    side = round(5.5 * UNIT)
+    params = make_params((8, 8, 8), (8 * side,) * 3, cutoff_units(5.0),
+                         atoms=model.MAX_ATOMS)
+    radius = round(1.5 * UNIT)
+
+    # Scatter first, then the clusters share what is left
+    placed = []
+    clusters = []
+    for cell in range(params.cells()):
+        coordinate = cell_coordinate(params, cell)
+        if any(value % 2 for value in coordinate):
+            count = generator.choices((0, 1, 2), weights=(5, 3, 2))[0]
+            if cell == params.cells() - 1:
+                count = 2
+            placed += [random_in_cell(generator, params, cell) for _ in range(count)]
+        else:
+            clusters.append(coordinate)
+    assert clusters[-1] == (6, 6, 6)
+    remaining = model.MAX_ATOMS - len(placed)
+    sizes = [remaining // len(clusters)] * len(clusters)
+    for number in range(remaining % len(clusters)):
+        sizes[number] += 1
+
+    for coordinate, size in zip(clusters, sizes):
+        ranges = [cell_range(params.box[axis], 8, coordinate[axis]) for axis in range(3)]
+        middle = [generator.randint(low + radius, high - radius) for low, high in ranges]
+        members = 0
+        while members < size:
+            offset = [generator.randint(-radius, radius) for _ in range(3)]
+            if sum(value * value for value in offset) > radius * radius:
+                continue
+            placed.append(tuple(middle[axis] + offset[axis] for axis in range(3)))
+            members += 1
+
+    numbers = list(range(model.MAX_ATOMS))
+    generator.shuffle(numbers)
+    atoms = [(position, number, generator.randrange(64))
+             for position, number in zip(placed, numbers)]
+    positions, cells = sort_into_cells(params, atoms)
+    assert len(positions) == model.MAX_ATOMS
+    assert model.cell_entry(cells, params.cells() - 1)[1] > 0
+    return params, positions, cells, bessel_table(5.0, params.seg_shift)
+
+
 # Rounding and saturation
 
 TIE_CATEGORIES = {"even positive", "odd positive", "even negative", "odd negative"}
@@ -784,6 +835,7 @@ def main():
         ("edge_full", edge_full()),
         ("edge_sparse", edge_sparse()),
         ("edge_dense", edge_dense()),
+        ("full_dense", full_dense()),
     ]
     rounding = edge_rounding()
     cases.append(("edge_rounding", rounding[:4]))

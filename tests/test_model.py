@@ -15,7 +15,8 @@ import nlf_model as model  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 LEGAL_CASES = ("workload", "close_pairs", "edge_cells", "edge_long_cutoff",
-               "edge_full", "edge_rounding", "edge_sparse", "edge_dense")
+               "edge_full", "edge_rounding", "edge_sparse", "edge_dense",
+               "full_dense")
 REFUSED_CASES = ("refused_grid_small", "refused_grid_large", "refused_atoms",
                  "refused_cutoff", "refused_shift_low", "refused_shift_high",
                  "refused_shift_range", "refused_all")
@@ -240,6 +241,31 @@ def test_edge_cases_hold_their_corners():
     case = model.load_case(case_folder("edge_full"))
     assert case.params.cells() == model.MAX_CELLS
     assert case.params.atoms == len(case.positions) == model.MAX_ATOMS
+
+    # Over 0.3 survivors a group with two lanes, survivors from the upper
+    # rows of every bank, and cells in the upper rows of the cell table up to
+    # the last
+    case = model.load_case(case_folder("full_dense"))
+    params = case.params
+    assert params.cells() == model.MAX_CELLS
+    assert params.atoms == len(case.positions) == model.MAX_ATOMS
+    groups = 0
+    survivors = 0
+    upper_banks = set()
+    for group in model.walk(params, case.cells, 2):
+        center, _ = model.unpack_atom(case.positions[group.center])
+        groups += 1
+        for atom in group.atoms:
+            other, _ = model.unpack_atom(case.positions[atom])
+            if model.pair_test(center, other, group.shift, params.cutoff_sq):
+                survivors += 1
+                if atom >= model.MAX_ATOMS // 2:
+                    upper_banks.add(atom % 4)
+    assert 10 * survivors > 3 * groups
+    assert upper_banks == {0, 1, 2, 3}
+    upper_cells = [cell for cell in range(params.cells() // 2, params.cells())
+                   if model.cell_entry(case.cells, cell)[1]]
+    assert len(upper_cells) >= params.cells() // 4 and upper_cells[-1] == params.cells() - 1
 
 
 # Edge record
