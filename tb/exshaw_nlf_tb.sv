@@ -77,6 +77,7 @@ module exshaw_nlf_tb;
       3: return "edge_rounding";
       4: return "edge_sparse";
       5: return "edge_dense";
+      6: return "full_dense";
       default: return "";
     endcase
   endfunction
@@ -1473,6 +1474,28 @@ module exshaw_nlf_tb;
     load_ready_rule = RULE_HIGH;
     ready_mode = READY_RANDOM;
     note($sformatf("core reset met the stream: %0d edges left after rst_n fell", edges_received - edges_at_reset));
+
+    // The shortest legal core reset, four cycles, met by a stream of
+    // transfers. rst_n falls mid-cycle, so the reset acts from the third edge
+    // after it, and the transfer at that edge must not reach EDGES.
+    write_params();
+    start_run(1'b1);
+    wait_for_edges(expected_total / 2);
+    hold_output(60);
+    ready_level = 1'b1;
+    core_reset_assert();
+    edges_at_reset = edges_received;
+    repeat (3) @(posedge clk);
+    core_reset_release();
+    if (edges_received - edges_at_reset < 3) begin
+      fail("bench: no transfer at the first edge of the shortest core reset");
+    end
+    expect_reg(REG_EDGES, 32'h0, "EDGES first read after the shortest core reset");
+    expect_reg(REG_STATUS, 32'h0, "STATUS after the shortest core reset");
+    load_ready_rule = RULE_HIGH;
+    ready_mode = READY_RANDOM;
+    note($sformatf("shortest core reset met the stream: %0d edges left after rst_n fell",
+                   edges_received - edges_at_reset));
 
     // a clean run afterwards
     write_params();
