@@ -271,11 +271,13 @@ CI_JOBS ?= 6
 .PHONY: ci_sources ci_layout
 ci:
 	$(MAKE) -j 2 -O ci_sources ci_layout
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 ci_sources:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)
 	$(MAKE) model_test
+	$(MAKE) eco1_src
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)_eco1
 
 ci_layout:
 	$(MAKE) place
