@@ -351,7 +351,7 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.hash | $(LIBS)
 # Difference against release 1.0's netlist: the patch and the patched netlist
 $(ECO1_DIR)/eco1_patch.tcl $(ECO1_DIR)/eco1_synth.v &: $(ECO1_DIR)/eco1_patch.hash | $(LIBS)
 	@mkdir -p $(ECO1_DIR)/reports
-	python3 eco/netlist_diff.py $(OUT)/1_synth.v $(ECO1_DIR)/1_synth.v --liberty $(filter %_LVT_SS_%,$(LIBS)) \
+	python3 eco/netlist_diff.py $(OUT)/1_synth.v $(ECO1_DIR)/1_synth.v --liberty $(foreach lib,$(LIBS),$(if $(findstring _LVT_SS_,$(lib)),$(lib))) \
 	  --tcl $(ECO1_DIR)/eco1_patch.tcl --netlist $(ECO1_DIR)/eco1_synth.v --report $(ECO1_DIR)/reports/eco1_difference.txt
 
 # The patch on 1.0's repaired database before fill, routed net by net,
