@@ -187,9 +187,12 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# Clock and scan enable of each new flop from the nearest start flop of
-# the same clock, whose leaf net it joins. The root is followed up the
-# buffers to the clock port or a clock gate.
+# Clock and scan enable of each new flop from a nearby start flop of the
+# same clock, whose leaf net it joins. The root is followed up the
+# buffers to the clock port or a clock gate. A leaf takes at most an
+# eighth more sinks: in the trial on run r10's database, 23 new flops on
+# one leaf of 24 sinks delayed it enough to fail hold at FF by 10.6 ps on
+# its own registers.
 proc clock_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -215,7 +218,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set scan_enable_nets {}
+set leaf_added [dict create]
 foreach entry $eco_clock_pins {
   lassign $entry name pin reference
   set flop [$block findInst [db_name $name]]
@@ -227,23 +230,30 @@ foreach entry $eco_clock_pins {
     error "clock of $name comes from new logic: $reference"
   }
   lassign [$flop getLocation] x y
-  set best ""
-  set best_distance 1e18
+  set candidates {}
   foreach site $flop_sites {
     lassign $site other other_x other_y other_root
-    if {$other_root ne $root} {
-      continue
+    if {$other_root eq $root} {
+      lappend candidates [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
     }
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance < $best_distance} {
+  }
+  set best ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance other
+    set clock_net [[$other findITerm CLK] getNet]
+    set sinks [llength [$clock_net getITerms]]
+    set added [expr {[dict exists $leaf_added [$clock_net getName]] ? [dict get $leaf_added [$clock_net getName]] : 0}]
+    if {$added + 1 <= $sinks / 8} {
       set best $other
       set best_distance $distance
+      break
     }
   }
   if {$best eq ""} {
-    error "no start flop clocked from $root"
+    error "no leaf of $root can take $name"
   }
   set clock_net [[$best findITerm CLK] getNet]
+  dict incr leaf_added [$clock_net getName]
   [$flop findITerm CLK] connect $clock_net
   dict set changed_nets [$clock_net getName] $clock_net
   set enable_net [[$best findITerm SE] getNet]
@@ -251,6 +261,9 @@ foreach entry $eco_clock_pins {
   dict set changed_nets [$enable_net getName] $enable_net
   note [format "Clock of %s: %s (leaf of %s, %.1f um away)" $name [$clock_net getName] $root \
     [expr {$best_distance / double($dbu)}]]
+}
+dict for {name added} $leaf_added {
+  note "Leaf $name: $added new sinks"
 }
 
 # Scan: the new flops join the chain at the start flop nearest to their
