@@ -566,12 +566,20 @@ RTL change needs a reason from a report, a review or a failing test, and is
 recorded with that reason.
 
 Release 1.1 adds one read-only register, HELD at 0x0E, as ECO 1 on the
-routed database of release 1.0. ``rtl/`` stays as frozen, and the RTL change
-is a patch that ``make eco1_src`` applies to a copy of the sources in the
-build folder. In ``nlf_regs``, ``edge_valid_q`` takes edge_o_valid, and
+routed database of release 1.0. The reason is the sustained-workload
+figure, which holds only while the engine never back-pressures the edge
+port. The host reads ISSUED and ACTIVE, but it cannot tell from them
+whether a slow run came from the walker or from an engine that held
+edge_i_ready low. HELD counts the held cycles of the run.
+
+``rtl/`` stays as frozen, and the RTL change is a patch that
+``make eco1_src`` applies to a copy of the sources in the build folder. In ``nlf_regs``, ``edge_valid_q`` takes edge_o_valid, and
 ``held_q`` is set when ``edge_valid_q`` is 1 and ``edge_sent``, the
 transfer flag of ``nlf_edge_out``, is 0. ``held_count`` counts ``held_q``
 as ``edge_count`` counts ``edge_sent_q``, so HELD follows the port with the
 same delay as EDGES. Both inputs of ``held_q`` are registers, so
 edge_i_ready gets no new load on its short path to the output register's
-enables.
+enables. The 1.0 read multiplexer stays a net of its own (``base_rdata``, kept
+through synthesis) and HELD is ORed in behind it, since 0x0E read 0 in
+1.0. Synthesis would otherwise rebuild the whole 32-bit multiplexer, and
+the ECO would leave about 160 of 1.0's gates without a load.
