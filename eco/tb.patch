@@ -132,7 +132,7 @@ HELD (0x0E) in the testbench of the release 1.0 sources
      edge_mismatches = 0;
      last_edge_cycle = -1;
      load_ready_rise_cycle = -1;
-@@ -1090,6 +1142,12 @@
+@@ -1113,6 +1165,12 @@
          if (run_armed && !run_aborted && host_edges_at_ack < expected_total) begin
            fail($sformatf("BUSY fell with %0d of %0d edges transferred", host_edges_at_ack, expected_total));
          end
@@ -145,7 +145,7 @@ HELD (0x0E) in the testbench of the release 1.0 sources
          break;
        end
  
-@@ -1099,6 +1157,9 @@
+@@ -1122,6 +1180,9 @@
          fail($sformatf("EDGES reads %0d during the run, while %0d to %0d edges were transferred",
                         value, host_edges_at_req, host_edges_at_ack));
        end
@@ -155,7 +155,7 @@ HELD (0x0E) in the testbench of the release 1.0 sources
        reg_read(REG_ISSUED, value);
        if (value < issued_seen || value > expected_issued()) begin
          fail($sformatf("ISSUED reads %0d during the run after %0d, final %0d", value, issued_seen,
-@@ -1127,6 +1188,7 @@
+@@ -1150,6 +1211,7 @@
      end
      expect_reg(REG_STATUS, case_params[12], {case_name, " STATUS after the run"});
      expect_reg(REG_EDGES, case_params[8], {case_name, " EDGES"});
@@ -163,7 +163,7 @@ HELD (0x0E) in the testbench of the release 1.0 sources
      reg_read(REG_ISSUED, value);
      run_issued = longint'(value);
      if (value != expected_issued()) begin
-@@ -1142,8 +1204,9 @@
+@@ -1165,8 +1227,9 @@
                       run_done_cycle - run_start_cycle));
      end
      disarm_run();
@@ -175,7 +175,7 @@ HELD (0x0E) in the testbench of the release 1.0 sources
    endtask
  
    // The last few edges wait at the output while the walker issues its last
-@@ -1197,6 +1260,7 @@
+@@ -1220,6 +1283,7 @@
      expect_reg(REG_ISSUED, expected_issued(), {case_name, " ISSUED with the last edges held"});
      reg_read(REG_ACTIVE, active_held);
      expect_reg(REG_EDGES, 32'(hold_from_edge), {case_name, " EDGES with the last edges held"});
@@ -183,7 +183,7 @@ HELD (0x0E) in the testbench of the release 1.0 sources
      if (remaining > 0 && !edge_o_valid) begin
        fail($sformatf("%s: no edge waits at the output with %0d held", case_name, remaining));
      end
-@@ -1795,11 +1859,11 @@
+@@ -1784,11 +1848,11 @@
  
    // Refused starts
    task automatic test_refused();
@@ -197,7 +197,7 @@ HELD (0x0E) in the testbench of the release 1.0 sources
        reg_read(REG_ISSUED + 8'(index), counters[index]);
      end
      for (int number = 0; refused_case_name(number) != ""; number++) begin
-@@ -1811,13 +1875,102 @@
+@@ -1800,13 +1864,102 @@
        start_run(1'b0);
        repeat (100) @(posedge clk);
        expect_reg(REG_STATUS, case_params[12], {case_name, " STATUS"});
@@ -301,7 +301,7 @@ HELD (0x0E) in the testbench of the release 1.0 sources
    // Test selection
    initial begin : main
      int seed;
-@@ -1841,6 +1994,7 @@
+@@ -1830,6 +1983,7 @@
        "registers":    test_registers();
        "edges":        test_edges();
        "refused":      test_refused();

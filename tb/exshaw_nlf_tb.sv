@@ -872,6 +872,29 @@ module exshaw_nlf_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
+  // Core reset of a given length in a stream of transfers, with EDGES and
+  // STATUS read first after it
+  task automatic core_reset_in_stream(input int cycles, input int transfers, input string what);
+    int edges_at_reset;
+    write_params();
+    start_run(1'b1);
+    wait_for_edges(expected_total / 2);
+    hold_output(60);
+    ready_level = 1'b1;
+    core_reset_assert();
+    edges_at_reset = edges_received;
+    repeat (cycles) @(posedge clk);
+    core_reset_release();
+    if (edges_received - edges_at_reset < transfers) begin
+      fail($sformatf("bench: the %s met fewer than %0d transfers", what, transfers));
+    end
+    expect_reg(REG_EDGES, 32'h0, $sformatf("EDGES first read after the %s", what));
+    expect_reg(REG_STATUS, 32'h0, $sformatf("STATUS after the %s", what));
+    load_ready_rule = RULE_HIGH;
+    ready_mode = READY_RANDOM;
+    note($sformatf("%s met the stream: %0d edges left after rst_n fell", what, edges_received - edges_at_reset));
+  endtask
+
   // Run procedures, one process for the same reason as the register host
   localparam int DO_LOAD_CASE      = 1;
   localparam int DO_LOAD_POSITIONS = 2;
@@ -1319,7 +1342,6 @@ module exshaw_nlf_tb;
     int latency;
     int begun_trials;
     int window_trials;
-    int edges_at_reset;
     watchdog_ns = 60000.0;
     ready_mode = READY_RANDOM;
     load_case(CASE_MEDIUM);
@@ -1457,45 +1479,12 @@ module exshaw_nlf_tb;
     expect_reg(REG_STATUS, STATUS_RESET_START, "start raised during a core reset");
 
     // a core reset in a stream of transfers, EDGES read first after it
-    write_params();
-    start_run(1'b1);
-    wait_for_edges(expected_total / 2);
-    hold_output(60);
-    ready_level = 1'b1;
-    core_reset_assert();
-    edges_at_reset = edges_received;
-    repeat (6) @(posedge clk);
-    core_reset_release();
-    if (edges_received - edges_at_reset < 2) begin
-      fail("bench: the core reset met no stream of transfers");
-    end
-    expect_reg(REG_EDGES, 32'h0, "EDGES first read after a core reset that met transfers");
-    expect_reg(REG_STATUS, 32'h0, "STATUS after a core reset that met transfers");
-    load_ready_rule = RULE_HIGH;
-    ready_mode = READY_RANDOM;
-    note($sformatf("core reset met the stream: %0d edges left after rst_n fell", edges_received - edges_at_reset));
+    core_reset_in_stream(6, 2, "core reset");
 
     // The shortest legal core reset, four cycles, met by a stream of
     // transfers. rst_n falls mid-cycle, so the reset acts from the third edge
     // after it, and the transfer at that edge must not reach EDGES.
-    write_params();
-    start_run(1'b1);
-    wait_for_edges(expected_total / 2);
-    hold_output(60);
-    ready_level = 1'b1;
-    core_reset_assert();
-    edges_at_reset = edges_received;
-    repeat (3) @(posedge clk);
-    core_reset_release();
-    if (edges_received - edges_at_reset < 3) begin
-      fail("bench: no transfer at the first edge of the shortest core reset");
-    end
-    expect_reg(REG_EDGES, 32'h0, "EDGES first read after the shortest core reset");
-    expect_reg(REG_STATUS, 32'h0, "STATUS after the shortest core reset");
-    load_ready_rule = RULE_HIGH;
-    ready_mode = READY_RANDOM;
-    note($sformatf("shortest core reset met the stream: %0d edges left after rst_n fell",
-                   edges_received - edges_at_reset));
+    core_reset_in_stream(3, 3, "shortest core reset");
 
     // a clean run afterwards
     write_params();
