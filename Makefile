@@ -29,11 +29,15 @@ finish: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
 # Everything from the sources to GDS, then the sign-off command and the
-# own checks on the routed database. A missed item that is on the pending
-# list leaves the verdict open, and any other miss stops make.
+# own checks on the routed database, for release 1.0 and then for ECO 1
+# on it. A missed item that is on the pending list leaves the verdict
+# open, and any other miss stops make.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
-signoff: views
+.PHONY: signoff_1.0
+signoff: signoff_1.0 eco1_signoff
+
+signoff_1.0: views
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) checks CHECK_ODB=$(OUT)/6_final.odb CHECK_SPEF=$(OUT)/6_final.spef
 
