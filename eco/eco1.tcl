@@ -262,8 +262,8 @@ foreach entry $eco_clock_pins {
   note [format "Clock of %s: %s (leaf of %s, %.1f um away)" $name [$clock_net getName] $root \
     [expr {$best_distance / double($dbu)}]]
 }
-dict for {name added} $leaf_added {
-  note "Leaf $name: $added new sinks"
+dict for {leaf count} $leaf_added {
+  note "Leaf $leaf: $count new sinks"
 }
 
 # Scan: the new flops join the chain at the start flop nearest to their
