@@ -242,8 +242,8 @@ foreach entry $eco_clock_pins {
     lassign $candidate distance other
     set clock_net [[$other findITerm CLK] getNet]
     set sinks [llength [$clock_net getITerms]]
-    set added [expr {[dict exists $leaf_added [$clock_net getName]] ? [dict get $leaf_added [$clock_net getName]] : 0}]
-    if {$added + 1 <= $sinks / 8} {
+    set taken [expr {[dict exists $leaf_added [$clock_net getName]] ? [dict get $leaf_added [$clock_net getName]] : 0}]
+    if {$taken + 1 <= $sinks / 8} {
       set best $other
       set best_distance $distance
       break
