@@ -25,6 +25,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 note "Start: $::env(ECO_START), [llength [$block getInsts]] instances"
 
+# The start's wires, kept in a DEF of their own. Incremental global
+# routing took the wires of 382 untouched nets in the first run on run
+# r12's database, nets next to the changed ones, so every untouched net
+# gets its start wires back from here before the changed nets are routed.
+write_def $out/eco1_start.def
+set start_wired [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set start_wired [$net getName] 1
+  }
+}
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
@@ -45,6 +57,125 @@ global_route -start_incremental
 # Instance names as the database keeps them, with bus brackets escaped
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
+}
+
+# Wires of the given nets from a DEF of this block, path by path, in
+# place of any they have. Generated vias that the database lacks are
+# defined from the DEF's rectangles. Returns the number of nets encoded.
+proc import_routes {def_file nets} {
+  global block
+  set tech [[ord::get_db] getTech]
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+
+  set via_rects [dict create]
+  set vias_start [string first "\nVIAS " $text]
+  set vias_end [string first "\nEND VIAS" $text]
+  if {$vias_start >= 0} {
+    foreach line [split [string range $text $vias_start $vias_end] \n] {
+      if {[regexp {^\s*- (\S+) (.*)$} $line -> name body]} {
+        dict set via_rects $name [regexp -all -inline {RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $body]
+      }
+    }
+  }
+
+  set nets_start [string first "\nNETS " $text]
+  set nets_end [string first "\nEND NETS" $text]
+  set encoded 0
+  foreach entry [split [string range $text $nets_start $nets_end] ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name] || ![dict exists $nets $name]} {
+      continue
+    }
+    set net [dict get $nets $name]
+    if {![regexp {\+ ROUTED (.*)$} $entry -> routing]} {
+      error "net $name has no route in $def_file"
+    }
+    regsub {\+ (USE|SOURCE|WEIGHT|NONDEFAULTRULE|SHIELDNET)\M.*$} $routing {} routing
+    set rule [$net getNonDefaultRule]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $routing]]
+    set index 0
+    set x 0
+    set y 0
+    set path_open 0
+    while {$index < [llength $tokens]} {
+      set token [lindex $tokens $index]
+      if {$token eq "NEW" || !$path_open} {
+        if {$token eq "NEW"} {
+          incr index
+        }
+        set layer [$tech findLayer [lindex $tokens $index]]
+        incr index
+        if {[lindex $tokens $index] eq "TAPER"} {
+          incr index
+          $encoder newPath $layer ROUTED
+        } elseif {$rule ne "NULL"} {
+          $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+        } else {
+          $encoder newPath $layer ROUTED
+        }
+        set path_open 1
+        continue
+      }
+      if {$token eq "("} {
+        set point {}
+        incr index
+        while {[lindex $tokens $index] ne ")"} {
+          lappend point [lindex $tokens $index]
+          incr index
+        }
+        incr index
+        if {[lindex $point 0] ne "*"} {
+          set x [lindex $point 0]
+        }
+        if {[lindex $point 1] ne "*"} {
+          set y [lindex $point 1]
+        }
+        if {[llength $point] == 3} {
+          $encoder addPoint $x $y [lindex $point 2]
+        } else {
+          $encoder addPoint $x $y
+        }
+        continue
+      }
+      if {$token eq "RECT"} {
+        lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x1 y1 x2 y2
+        $encoder addRect $x1 $y1 $x2 $y2
+        incr index 7
+        continue
+      }
+      if {$token eq "MASK"} {
+        incr index 2
+        continue
+      }
+      set via [$tech findVia $token]
+      if {$via ne "NULL"} {
+        $encoder addTechVia $via
+      } else {
+        set via [$block findVia $token]
+        if {$via eq "NULL"} {
+          if {![dict exists $via_rects $token] || [llength [dict get $via_rects $token]] == 0} {
+            error "via $token is neither in the database nor defined by rectangles in $def_file"
+          }
+          set via [odb::dbVia_create $block $token]
+          foreach {all layer_name x1 y1 x2 y2} [dict get $via_rects $token] {
+            odb::dbBox_create $via [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+          }
+        }
+        $encoder addVia $via
+      }
+      incr index
+    }
+    $encoder end
+    incr encoded
+  }
+  return $encoded
 }
 
 # Database net of a reference from the patch: a new net, an old driver
@@ -491,6 +622,19 @@ note "Repair cells: [llength $repair_cells]"
 # on a kept pin without an access point. A marker that the changed nets
 # cannot clear around a held net sends that net to the next round with
 # its wires taken away.
+set lost [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" && [dict exists $start_wired [$net getName]] \
+    && ![dict exists $changed_nets [$net getName]]} {
+    dict set lost [$net getName] $net
+  }
+}
+set restored [import_routes $out/eco1_start.def $lost]
+note "Untouched nets whose wires were lost: [dict size $lost], restored from the start: $restored"
+if {$restored != [dict size $lost]} {
+  error "start wires for $restored of [dict size $lost] lost nets"
+}
+
 note "Changed nets: [dict size $changed_nets]"
 set channel [open $out/eco1_nets.txt w]
 puts $channel [join [lsort [dict keys $changed_nets]] \n]
@@ -554,133 +698,8 @@ for {set round 1} {$round <= 3} {incr round} {
   close $channel
 }
 
-# The changed nets' wires from the scratch session's DEF, path by path.
-# Generated vias that this database lacks are defined from their
-# rectangles.
-set channel [open $out/eco1_routed.def]
-set routed [read $channel]
-close $channel
-set tech [[ord::get_db] getTech]
-
-set vias_start [string first "\nVIAS " $routed]
-set vias_end [string first "\nEND VIAS" $routed]
-set via_rects [dict create]
-if {$vias_start >= 0} {
-  foreach line [split [string range $routed $vias_start $vias_end] \n] {
-    if {[regexp {^\s*- (\S+) (.*)$} $line -> name body]} {
-      dict set via_rects $name [regexp -all -inline {RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $body]
-    }
-  }
-}
-
-proc find_via {name} {
-  global tech block via_rects
-  set via [$tech findVia $name]
-  if {$via ne "NULL"} {
-    return [list tech $via]
-  }
-  set via [$block findVia $name]
-  if {$via eq "NULL"} {
-    if {![dict exists $via_rects $name] || [llength [dict get $via_rects $name]] == 0} {
-      error "via $name is neither in the database nor defined by rectangles"
-    }
-    set via [odb::dbVia_create $block $name]
-    foreach {all layer x1 y1 x2 y2} [dict get $via_rects $name] {
-      odb::dbBox_create $via [$tech findLayer $layer] $x1 $y1 $x2 $y2
-    }
-  }
-  return [list block $via]
-}
-
-set nets_start [string first "\nNETS " $routed]
-set nets_end [string first "\nEND NETS" $routed]
-set encoded 0
-foreach entry [split [string range $routed $nets_start $nets_end] ";"] {
-  if {![regexp {^\s*-\s+(\S+)} $entry -> name]} {
-    continue
-  }
-  if {![dict exists $route_nets $name]} {
-    continue
-  }
-  set net [dict get $route_nets $name]
-  if {![regexp {\+ ROUTED (.*)$} $entry -> routing]} {
-    error "net $name has no route in the scratch session"
-  }
-  regsub {\+ (USE|SOURCE|WEIGHT|NONDEFAULTRULE|SHIELDNET)\M.*$} $routing {} routing
-  set rule [$net getNonDefaultRule]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set wire [odb::dbWire_create $net]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $routing]]
-  set index 0
-  set layer ""
-  set x 0
-  set y 0
-  set path_open 0
-  while {$index < [llength $tokens]} {
-    set token [lindex $tokens $index]
-    if {$token eq "NEW" || !$path_open} {
-      if {$token eq "NEW"} {
-        incr index
-      }
-      set layer [$tech findLayer [lindex $tokens $index]]
-      incr index
-      if {[lindex $tokens $index] eq "TAPER"} {
-        incr index
-        $encoder newPath $layer ROUTED
-      } elseif {$rule ne "NULL"} {
-        $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
-      } else {
-        $encoder newPath $layer ROUTED
-      }
-      set path_open 1
-      continue
-    }
-    if {$token eq "("} {
-      set point {}
-      incr index
-      while {[lindex $tokens $index] ne ")"} {
-        lappend point [lindex $tokens $index]
-        incr index
-      }
-      incr index
-      if {[lindex $point 0] ne "*"} {
-        set x [lindex $point 0]
-      }
-      if {[lindex $point 1] ne "*"} {
-        set y [lindex $point 1]
-      }
-      if {[llength $point] == 3} {
-        $encoder addPoint $x $y [lindex $point 2]
-      } else {
-        $encoder addPoint $x $y
-      }
-      continue
-    }
-    if {$token eq "RECT"} {
-      lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x1 y1 x2 y2
-      $encoder addRect $x1 $y1 $x2 $y2
-      incr index 7
-      continue
-    }
-    if {$token eq "MASK"} {
-      incr index 2
-      continue
-    }
-    lassign [find_via $token] kind via
-    if {$kind eq "tech"} {
-      $encoder addTechVia $via
-    } else {
-      $encoder addVia $via
-    }
-    incr index
-  }
-  $encoder end
-  incr encoded
-}
+# The routed nets from the scratch session
+set encoded [import_routes $out/eco1_routed.def $route_nets]
 if {$encoded != [dict size $route_nets]} {
   error "routes for $encoded of [dict size $route_nets] nets in the scratch session's DEF"
 }
