@@ -321,9 +321,8 @@ foreach inst $added {
 # Clock and scan enable of each new flop from a nearby start flop of the
 # same clock, whose leaf net it joins. The root is followed up the
 # buffers to the clock port or a clock gate. A leaf takes at most an
-# eighth more sinks: in the trial on run r10's database, 23 new flops on
-# one leaf of 24 sinks delayed it enough to fail hold at FF by 10.6 ps on
-# its own registers.
+# eighth more sinks, so that no leaf's load and arrival move much. The
+# nearest leaf alone would have taken 23 new flops on 24 sinks.
 proc clock_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
