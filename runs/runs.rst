@@ -134,6 +134,17 @@ Area is the standard-cell area without taps and fill.
      - 0 (deck), 0 router markers
      - 54,600
      - 7,792
+   * - `r12 <r12_rebuild.rst>`_
+     - 0bcc231
+     - 2
+     - Release 1.0 from an empty build folder in one make signoff call; SIGNOFF PASS, figures equal to r11's
+     - +43.6
+     - 0
+     - +1.4 (shift, FF), +5.1 (func, FF)
+     - 0
+     - 0 (deck), 0 router markers
+     - 54,600
+     - 7,792
 
 Run r09 started on r10's inputs and was lost with its build machine during
 detailed routing. Its clock-tree figures equal r10's.
