@@ -491,9 +491,15 @@ proc unlock_start {} {
   }
 }
 
+# A site of padding on each side of the new cells leaves room for their
+# pin access among the held wires. Packed without it, in the first run on
+# run r12's database, the changed nets kept 11 to 45 markers around the new
+# cells through three rounds.
+set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
 lock_start
 detailed_placement
 unlock_start
+set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 0 -right 0
 check_placement -verbose
 global_connect
 
@@ -662,10 +668,12 @@ proc read_markers {file} {
 
 set route_nets $changed_nets
 file delete $out/eco1_extra_nets.txt
-for {set round 1} {$round <= 3} {incr round} {
+set rounds 6
+for {set round 1} {$round <= $rounds} {incr round} {
+  set iterations [expr {$round == 1 ? 5 : 10}]
   file delete $reports/5_eco1_drc.rpt
-  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $reports/5_eco1_route_$round.log \
-    eco/eco1_route.tcl > /dev/null 2>@1
+  exec env ECO_ROUTE_ITERATIONS=$iterations openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    -log $reports/5_eco1_route_$round.log eco/eco1_route.tcl > /dev/null 2>@1
   set channel [open $reports/5_eco1_route_$round.log]
   set route_log [read $channel]
   close $channel
@@ -674,6 +682,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set extra {}
   if {$markers > 0} {
+    file copy -force $reports/5_eco1_drc.rpt $reports/5_eco1_drc_$round.rpt
     foreach marker [read_markers $reports/5_eco1_drc.rpt] {
       foreach name [lindex $marker 1] {
         if {![dict exists $route_nets $name] && [lsearch -exact $extra $name] < 0} {
@@ -685,8 +694,9 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
-  note "Route round $round: [dict size $route_nets] nets, $markers markers, [llength $extra] more nets for the next round"
-  if {$markers == 0 || [llength $extra] == 0} {
+  note "Route round $round: [dict size $route_nets] nets, $iterations iterations, $markers markers,\
+    [llength $extra] more nets for the next round"
+  if {$markers == 0 || $round == $rounds} {
     break
   }
   set channel [open $out/eco1_extra_nets.txt a]
@@ -695,6 +705,9 @@ for {set round 1} {$round <= 3} {incr round} {
     dict set route_nets $name [$block findNet $name]
   }
   close $channel
+}
+if {$markers > 0} {
+  error "the changed nets still route with $markers markers after $rounds rounds"
 }
 
 # The routed nets from the scratch session
@@ -706,7 +719,7 @@ note "Nets with new wires: $encoded, of which [expr {$encoded - [dict size $chan
 
 set antenna_violations [check_antennas -report_file $reports/5_eco1_antennas.txt]
 note "Antenna violations: $antenna_violations"
-if {$markers > 0 || $antenna_violations > 0} {
-  error "the changed nets route with $markers markers and $antenna_violations antenna violations"
+if {$antenna_violations > 0} {
+  error "the changed nets route with $antenna_violations antenna violations"
 }
 write_db $out/5_route.odb

@@ -93,7 +93,7 @@ puts "Held nets: $held, changed nets: [dict size $changed]"
 set_routing_layers -signal M2-M7 -clock M4-M7
 read_guides $out/eco1_route.guide
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $reports/5_eco1_drc.rpt -droute_end_iter 5 -verbose 1
+detailed_route -output_drc $reports/5_eco1_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 puts "Detailed route markers: [drt::detailed_route_num_drvs]"
 
 write_def $out/eco1_routed.def
