@@ -215,6 +215,7 @@ loop_report: | $(LIBS)
 
 model_test:
 	python3 tests/test_model.py
+	python3 tests/test_netlist_diff.py
 
 # First-edge latency on the sustained workload, from the testbench and a
 # probe module that only this build compiles. Not part of CI.

@@ -18,7 +18,9 @@ moved the capturing flop of that path (``u_walker.box_x_negated[1]_reg``)
 to RVT and its clock leaf buffer (``clkbuf_leaf_25_clk_regs``) to SLVT and
 kept every wire. The figures of the outline, pins, straps, keep-out and
 trial top level therefore come from run r10, whose placement and routing
-r11 keeps. The other figures are r11's.
+r11 keeps. The other figures are r11's. Run r12 later built release 1.0
+again from an empty build folder in one make call, and every recorded
+figure and every committed view came out equal to r11's.
 
 The sign-off run of r11, at commit 9f22d51, ended with this line:
 
@@ -33,6 +35,25 @@ eight chains, the four-state simulation passed, SLVT cells are 0.2% of the
 total, and the stall loop has +268.3 ps of slack. The SRAM views are typical
 only, so every figure that rests on them is an estimate and is marked as
 such.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, HELD at 0x0E, which counts the
+cycles of a run in which ``edge_o_valid`` is high and ``edge_i_ready`` low.
+The Exshaw-NLF interface specification gives its exact behavior, including
+its saturation at 0xFFFFFFFF and the three clk cycles by which a read lags
+the port. In release 1.0 the address reads 0. The block identifier
+(0x4E4C4601) is the same in both releases, so software cannot tell them
+apart by the ID register.
+
+Release 1.1 is made as ECO 1 on the routed database of release 1.0, so
+for the top level it is meant to change only the register map, the length
+of one scan chain (34 more flops) and a few timing figures. The ECO adds
+its cells in free sites and moves no cell of release 1.0, so the outline,
+pins, straps and keep-out stay as below. Release 1.1 is not signed off yet,
+and its views are not in ``views/``. Until they are, every figure in these
+notes is release 1.0's.
 
 Outline and placement
 ---------------------

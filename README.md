@@ -36,7 +36,16 @@ PASS  record       19 of 19 items passed, 0 s
 SIGNOFF PASS exshaw_nlf: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
-The record is [runs/r11_release.rst](runs/r11_release.rst).
+The record is [runs/r11_release.rst](runs/r11_release.rst). Run r12 then
+built release 1.0 again from a clean clone of commit 0bcc231 with an empty
+build folder, in one `make signoff SIGNOFF_ARGS=--record` call of 2 h 52
+min at 8 threads. It ended `SIGNOFF PASS exshaw_nlf: 29 passed`, every
+committed view came out byte-equal to the built one, runs/signoff.csv came
+out byte-equal, and the own checks passed
+([runs/r12_rebuild.rst](runs/r12_rebuild.rst)). The testbench has since
+gained the tests for the two mutant survivors, and `signoff run
+signoff/exshaw_nlf.toml --record` on r12's build at commit 6bcfee5 ended
+`SIGNOFF PASS exshaw_nlf: 29 passed` with runs/signoff.csv unchanged.
 
 Release 1.0 contains the RTL, the testbench and reference model, the flow
 from RTL to GDS with the ECO stage, the constraints for the func and shift
@@ -100,42 +109,76 @@ so its flat timing is the level's own timing.
 Open: nothing is on [signoff/pending](signoff/pending). These weaknesses
 stay listed:
 
-- r11 was not built from an empty folder in one `make signoff` call. Its
-  stages up to route come from run r10, which was, and their input hashes
-  are equal.
 - Shift-mode hold at FF keeps 1.4 ps on the path from `scan_in[1]`, below
   the ECO stage's 5 ps margin. The global-route estimate can read long nets
   as much as 36 ps better for hold than the extracted wires
   ([runs/r10_fixed_outline.rst](runs/r10_fixed_outline.rst)).
 - Two mutants survive: a held SRAM address bit and a redundant reset on
-  `edge_sent`.
+  `edge_sent`. The testbench now runs a case of 1,024 atoms over every cell
+  and the shortest legal core reset, and neither is caught. For both,
+  [runs/r12_rebuild.rst](runs/r12_rebuild.rst) shows why no legal sequence
+  at the ports can expose them.
 - The sign-off rtl check rests 78 of 24,525 compare points on 20,000 random
   cycles rather than a proof, and equivalence is checked with scan_en and
   scan_mode at 0 only.
 - The sign-off DRC ran the deck on 50 of the die's 247 windows.
 
+## Release 1.1 (ECO 1), not signed off
+
+Release 1.1 adds one read-only register, HELD at 0x0E, which counts the
+cycles of a run in which the engine holds back an edge record
+(`edge_o_valid` high and `edge_i_ready` low), as a functional ECO on the
+routed database of release 1.0. `rtl/` and `tb/` stay release 1.0. The RTL
+and testbench changes are the patches [eco/rtl.patch](eco/rtl.patch) and
+[eco/tb.patch](eco/tb.patch), which `make eco1_src` applies to a copy in
+the build folder, and the ECO's sign-off configuration is
+[signoff/exshaw_nlf_eco1.toml](signoff/exshaw_nlf_eco1.toml), with the
+block's limits and a [frozen] table on release 1.0's repaired database.
+Lock, design, bench (ten runs, HELD checked exactly in each) and mutants
+pass on the patched copy in CI.
+
+The ECO stage ([eco/eco1.tcl](eco/eco1.tcl)) synthesizes the patched copy,
+finds the difference against release 1.0's netlist by function
+([eco/netlist_diff.py](eco/netlist_diff.py): 236 cells, 34 of them flops,
+and 32 reconnected inputs), adds the new cells in free sites beside the
+logic they join, makes the new flops scan flops on a chain, clocks them
+from existing leaf nets, repairs timing on the new logic, and routes only
+the changed nets in a scratch session in which every other net is held
+([eco/eco1_route.tcl](eco/eco1_route.tcl)). The flow's ECO, finish, GDS
+and views stages then run on the ECO's folder.
+
+Release 1.1 is not signed off. @ECO_STATUS@ The tries are recorded in
+[runs/r13_eco1.rst](runs/r13_eco1.rst).
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
-only `SIGNOFF PASS` from `signoff run signoff/exshaw_nlf.toml` is signed off.
-It also uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog,
-KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
-and the Debian packages jq, make and python3.
+only `SIGNOFF PASS` from `signoff run signoff/exshaw_nlf.toml` (release
+1.0) or `signoff run signoff/exshaw_nlf_eco1.toml` (release 1.1) is signed
+off. It also uses Yosys (with read_slang), OpenROAD, Verilator, Icarus
+Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`, and the Debian packages jq, make, patch and python3.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs `signoff run --only lock,design,bench,coverage,mutants`, the model's
-self-test, the flow through placement, `signoff run --early` on the placed
-database and the project's own checks.
+needs. It runs `signoff run --only lock,design,bench,coverage,mutants` on
+release 1.0, the model's self-test, `make eco1_src` and `signoff run
+--only lock,design,bench,mutants` on the ECO's configuration, the flow
+through placement, `signoff run --early` on the placed database and the
+project's own checks.
 
 | Command | What it does |
 |---|---|
-| `make synth floorplan place cts route eco finish gds` | The flow, stage by stage, each stage redone only when its inputs change |
-| `make views` | The hand-off views in `build/exshaw_nlf/views`: GDS, abstract, netlists, Liberty at SS and FF, SPEF, SDC by mode, port budgets and pin orders |
-| `make signoff` | The flow to GDS and the hand-off views, then the sign-off command and the project's own checks on the routed database |
+| `make synth floorplan place cts route eco finish gds` | The flow of release 1.0, stage by stage, each stage redone only when its inputs change |
+| `make views` | The hand-off views of release 1.0 in `build/exshaw_nlf/views`: GDS, abstract, netlists, Liberty at SS and FF, SPEF, SDC by mode, port budgets and pin orders |
+| `make signoff_1.0` | Release 1.0: the flow to GDS and the hand-off views, then the sign-off command and the project's own checks on the routed database |
+| `make eco1_src` | The patched copy of the sources for ECO 1 in `build/exshaw_nlf_eco1/src` |
+| `make eco1` | ECO 1 on release 1.0's routed database (building release 1.0 first where needed), then its finish, GDS and views in `build/exshaw_nlf_eco1` |
+| `make eco1_signoff` | `make eco1`, then `signoff run signoff/exshaw_nlf_eco1.toml` and the own checks on the ECO's database |
+| `make signoff` | `make signoff_1.0`, then `make eco1_signoff`: both releases from a clean checkout |
 | `make checks` | Floorplan and scan targets, scan shift, four-state simulation, Vt share, stall-loop path |
-| `make compare_views` | The Liberty models against the block's own port paths, after `make views` |
+| `make compare_views` | The Liberty models against the block's own port paths, after `make views` (`COMPARE_STAGE=build/exshaw_nlf_eco1` for the ECO's) |
 | `make trial_top` | Four instances on a trial top level, placed and strapped as the integration notes show, after `make views` |
 | `make latency` | First-edge latency on the sustained workload, from the testbench |
 | `make early` | `signoff run --early` on the placed database |
