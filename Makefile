@@ -423,7 +423,7 @@ $(ECO1_VIEWS)/$(DESIGN).lef $(ECO1_VIEWS)/$(DESIGN)_pwr.v $(addprefix $(ECO1_VIE
 
 # The ECO from release 1.0's routed database through its sign-off, and
 # the own checks on the ECO's database. The four-state run reads the
-# patched copy.
+# patched copy, with the test cases of the project.
 .PHONY: eco1 eco1_views eco1_signoff eco1_checks
 ECO1_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)_eco1
 eco1: eco1_views
@@ -435,6 +435,7 @@ eco1_signoff: eco1
 eco1_checks: | $(LIBS)
 	$(MAKE) check_floorplan scan_shift vt_share loop_report CHECK_ODB=$(ECO1_DIR)/6_final.odb CHECK_SPEF=$(ECO1_DIR)/6_final.spef \
 	  CHECKS_OUT=$(BUILD_DIR)/checks_eco1
+	ln -sfn $(CURDIR)/tests $(ECO1_SRC)/tests
 	cd $(ECO1_SRC) && CHECK_OUT=$(CURDIR)/$(BUILD_DIR)/checks_eco1/fourstate tclsh scripts/fourstate.tcl
 
 clean:
