@@ -37,6 +37,28 @@ foreach net [$block getNets] {
   }
 }
 
+# Leaves that clock a register within 10 ps of a hold miss at the start
+# take no new sinks. In run r13's third try, three new flops on the leaf
+# that release 1.0's ECO had made SLVT for the path from scan_in[1]
+# (clkbuf_leaf_25_clk_regs) took that path from +1.2 to -3.7 ps at FF.
+read_spef -corner slow $::env(ECO_START_SPEF)
+read_spef -corner fast $::env(ECO_START_SPEF)
+set hold_leaves [dict create]
+foreach scene {slow fast} {
+  foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max 10.0] {
+    set cell [get_cells -quiet -of_objects [$end pin]]
+    if {$cell eq ""} {
+      continue
+    }
+    set clock_iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+    if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
+      dict set hold_leaves [[$clock_iterm getNet] getName] 1
+    }
+  }
+}
+note "Leaves kept free of new sinks for hold: [lsort [dict keys $hold_leaves]]"
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
@@ -371,6 +393,9 @@ foreach entry $eco_clock_pins {
   foreach candidate [lsort -integer -index 0 $candidates] {
     lassign $candidate distance other
     set clock_net [[$other findITerm CLK] getNet]
+    if {[dict exists $hold_leaves [$clock_net getName]]} {
+      continue
+    }
     set sinks [llength [$clock_net getITerms]]
     set taken [expr {[dict exists $leaf_added [$clock_net getName]] ? [dict get $leaf_added [$clock_net getName]] : 0}]
     if {$taken + 1 <= $sinks / 8} {
