@@ -145,6 +145,17 @@ Area is the standard-cell area without taps and fill.
      - 0 (deck), 0 router markers
      - 54,600
      - 7,792
+   * - `r13 <r13_eco1.rst>`_
+     - 14a3104
+     - 2
+     - ECO 1 on r12's database, third try: routed with 0 markers, frozen goals met (238 cells added, 0 moved, 325 nets routed again); stopped at the flow's ECO stage on a shift hold miss
+     - +35.5 (flow)
+     - 0
+     - -3.7 (shift, FF, flow)
+     - 0
+     - not run
+     - 54,838
+     - not measured
 
 Run r09 started on r10's inputs and was lost with its build machine during
 detailed routing. Its clock-tree figures equal r10's.

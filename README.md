@@ -147,8 +147,15 @@ the changed nets in a scratch session in which every other net is held
 ([eco/eco1_route.tcl](eco/eco1_route.tcl)). The flow's ECO, finish, GDS
 and views stages then run on the ECO's folder.
 
-Release 1.1 is not signed off. @ECO_STATUS@ The tries are recorded in
-[runs/r13_eco1.rst](runs/r13_eco1.rst).
+Release 1.1 is not signed off. Three tries of the stage on run r12's
+database failed: the incremental global route took the wires of untouched
+nets, the changed nets kept router markers around the packed new cells, and
+the third try, which routed clean with 238 cells added, no release 1.0 cell
+moved or removed and 325 nets routed again (the sign-off command's frozen
+check, within the ECO's goals), put new flops on a clock leaf that carries
+release 1.0's tightest hold path, which then missed by 3.7 ps at FF. Each
+cause is fixed in the stage, and no try with all three fixes has reached
+sign-off. The tries are recorded in [runs/r13_eco1.rst](runs/r13_eco1.rst).
 
 ## Tools
 
