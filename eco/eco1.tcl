@@ -681,7 +681,7 @@ proc read_markers {file} {
   set pattern {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n}
   foreach {all type sources} [regexp -all -inline $pattern $text] {
     set nets {}
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[string match net:* $source]} {
         lappend nets [string range $source 4 end]
       }
@@ -691,6 +691,11 @@ proc read_markers {file} {
   return $markers
 }
 
+# Net names in the router's report keep their escaped brackets, as the
+# database has them (load_address\[7\]), so they are split at spaces and
+# not read as a Tcl list. Read as a list, the fourth try on run r12's
+# database lost the escapes, did not find a port net in a short, and the
+# short stayed through three rounds.
 set route_nets $changed_nets
 file delete $out/eco1_extra_nets.txt
 set rounds 6
@@ -710,11 +715,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     file copy -force $reports/5_eco1_drc.rpt $reports/5_eco1_drc_$round.rpt
     foreach marker [read_markers $reports/5_eco1_drc.rpt] {
       foreach name [lindex $marker 1] {
-        if {![dict exists $route_nets $name] && [lsearch -exact $extra $name] < 0} {
-          set net [$block findNet $name]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend extra $name
-          }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "marker net $name is not in the database"
+        }
+        if {![dict exists $route_nets $name] && [lsearch -exact $extra $name] < 0 \
+          && [$net getSigType] ni {POWER GROUND}} {
+          lappend extra $name
         }
       }
     }
