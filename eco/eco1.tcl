@@ -645,13 +645,11 @@ read_start_parasitics
 report_slack_summary $summary "Patched, global route, after repair"
 note "Repair cells: [llength $repair_cells]"
 
-# Detailed route of the changed nets only, in a scratch session from DEF
-# in which every other net is held as special wiring (eco/eco1_route.tcl).
-# Routed in this session with every other net's wires kept, the router
-# also rips up and reroutes neighbours, and run r08's try of that stopped
-# on a kept pin without an access point. A marker that the changed nets
-# cannot clear around a held net sends that net to the next round with
-# its wires taken away.
+# Detailed route in rounds, each in a scratch session from DEF in which
+# every net outside the round is held as special wiring
+# (eco/eco1_route.tcl). Routed in this session with every other net's
+# wires kept, the router also rips up and reroutes neighbours, and run
+# r08's try of that stopped on a kept pin without an access point.
 set lost [dict create]
 foreach net [$block getNets] {
   if {[$net getWire] eq "NULL" && [dict exists $start_wired [$net getName]] \
@@ -673,81 +671,166 @@ write_guides $out/eco1_all.guide
 write_def $out/eco1_placed.def
 write_db $out/5_eco1_placed.odb
 
-proc read_markers {file} {
+# Markers of the scratch session's router. Its net names keep their
+# escaped brackets, as the database has them (load_address\[7\]), so they
+# are split at spaces and not read as a Tcl list. Read as a list, the
+# fourth try on run r12's database lost the escapes, did not find a port
+# net in a short, and the short stayed through three rounds.
+proc router_marker_nets {file} {
   set channel [open $file]
   set text [read $channel]
   close $channel
-  set markers {}
-  set pattern {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n}
-  foreach {all type sources} [regexp -all -inline $pattern $text] {
-    set nets {}
+  set nets {}
+  foreach {all sources} [regexp -all -inline {\n\s*srcs:([^\n]*)\n} $text] {
     foreach source [regexp -all -inline {\S+} $sources] {
       if {[string match net:* $source]} {
         lappend nets [string range $source 4 end]
       }
     }
-    lappend markers [list $type $nets]
   }
-  return $markers
+  return $nets
 }
 
-# Net names in the router's report keep their escaped brackets, as the
-# database has them (load_address\[7\]), so they are split at spaces and
-# not read as a Tcl list. Read as a list, the fourth try on run r12's
-# database lost the escapes, did not find a port net in a short, and the
-# short stayed through three rounds.
-set route_nets $changed_nets
-file delete $out/eco1_extra_nets.txt
-set rounds 6
+# Markers of the flow's routing check, which writes its sources as a Tcl
+# list with the escapes taken out
+proc check_marker_nets {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {all sources} [regexp -all -inline {\n\s*srcs:([^\n]*)\n} "\n$text"] {
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        lappend nets [db_name [string range $source 4 end]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Area of the new cells for the routing check, in boxes of 30 um at most
+set dbu [$block getDbUnitsPerMicron]
+set area {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]]} {
+    set box [$inst getBBox]
+    if {$area eq ""} {
+      set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $area x1 y1 x2 y2
+      set area [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
+  }
+}
+set die [$block getDieArea]
+lassign $area x1 y1 x2 y2
+set margin [expr {5 * $dbu}]
+set x1 [expr {max([$die xMin], $x1 - $margin)}]
+set y1 [expr {max([$die yMin], $y1 - $margin)}]
+set x2 [expr {min([$die xMax], $x2 + $margin)}]
+set y2 [expr {min([$die yMax], $y2 + $margin)}]
+set step [expr {30 * $dbu}]
+set channel [open $out/eco1_check.boxes w]
+for {set x $x1} {$x < $x2} {incr x $step} {
+  for {set y $y1} {$y < $y2} {incr y $step} {
+    puts $channel [list $x $y [expr {min($x + $step, $x2)}] [expr {min($y + $step, $y2)}]]
+  }
+}
+close $channel
+note [format "Routing check area: %.1f to %.1f um by %.1f to %.1f um" \
+  [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($y2) / $dbu}]]
+
+# The first round routes the changed nets. Each round's wires are brought
+# into this database, and a round whose scratch route is clean is checked
+# here by the flow's routing check around the new cells, because the
+# scratch session misses markers against held nets. The router checks a
+# wire against special wiring with fewer rules, and a held wire against a
+# placed cell not at all. Routed clean in its scratch session, the fifth
+# try on run r12's database had 240 markers in the flow's check, from
+# corner spacing, end-of-line rules and touching shapes, and from release
+# 1.0's M2 wires over the M2 pins of new scan flops. The next round starts
+# from this database and routes again only the nets of the markers. Routed
+# from the start in every round, that try went from 1 to 3 to 16 markers
+# in its third to fifth rounds.
+file delete {*}[glob -nocomplain $out/eco1_routed_*.def $out/eco1_round_*.def]
+set round_nets [dict keys $changed_nets]
+set route_def $out/eco1_placed.def
+set route_nets [dict create]
+set rounds 8
 for {set round 1} {$round <= $rounds} {incr round} {
   set iterations [expr {$round == 1 ? 5 : 10}]
+  set channel [open $out/eco1_round_nets.txt w]
+  puts $channel [join $round_nets \n]
+  close $channel
   file delete $reports/5_eco1_drc.rpt
-  exec env ECO_ROUTE_ITERATIONS=$iterations openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+  exec env ECO_ROUTE_ITERATIONS=$iterations ECO_ROUTE_DEF=$route_def ECO_ROUTE_NETS=$out/eco1_round_nets.txt \
+    ECO_ROUTE_OUT=$out/eco1_routed_$round.def openroad -no_init -no_splash -exit -threads $::env(THREADS) \
     -log $reports/5_eco1_route_$round.log eco/eco1_route.tcl > /dev/null 2>@1
   set channel [open $reports/5_eco1_route_$round.log]
   set route_log [read $channel]
   close $channel
-  if {![regexp -line {^Detailed route markers: (\d+)} $route_log -> markers]} {
+  if {![regexp -line {^Detailed route markers: (\d+)} $route_log -> router_markers]} {
     error "no marker count in $reports/5_eco1_route_$round.log"
   }
-  set extra {}
-  if {$markers > 0} {
+
+  set nets [dict create]
+  foreach name $round_nets {
+    dict set nets $name [$block findNet $name]
+  }
+  set encoded [import_routes $out/eco1_routed_$round.def $nets]
+  if {$encoded != [dict size $nets]} {
+    error "routes for $encoded of [dict size $nets] nets in round $round's DEF"
+  }
+  set route_nets [dict merge $route_nets $nets]
+
+  set check_markers 0
+  if {$router_markers > 0} {
     file copy -force $reports/5_eco1_drc.rpt $reports/5_eco1_drc_$round.rpt
-    foreach marker [read_markers $reports/5_eco1_drc.rpt] {
-      foreach name [lindex $marker 1] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          error "marker net $name is not in the database"
-        }
-        if {![dict exists $route_nets $name] && [lsearch -exact $extra $name] < 0 \
-          && [$net getSigType] ni {POWER GROUND}} {
-          lappend extra $name
-        }
-      }
+    set marker_nets [router_marker_nets $reports/5_eco1_drc.rpt]
+  } else {
+    write_db $out/5_eco1_check.odb
+    exec env ECO_ODB=$out/5_eco1_check.odb ECO_MARKERS=$reports/5_eco1_check_$round.rpt \
+      ECO_BOXES=$out/eco1_check.boxes openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+      -log $reports/5_eco1_check_$round.log flow/eco.tcl > /dev/null 2>@1
+    set channel [open $reports/5_eco1_check_$round.log]
+    set check_log [read $channel]
+    close $channel
+    if {![regexp -line {^Routing check of \S+: \d+ markers in boxes, (\d+) kept} $check_log -> check_markers]} {
+      error "no marker count in $reports/5_eco1_check_$round.log"
+    }
+    set marker_nets [check_marker_nets $reports/5_eco1_check_$round.rpt]
+  }
+  set next {}
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "marker net $name is not in the database"
+    }
+    if {[lsearch -exact $next $name] < 0 && [$net getSigType] ni {POWER GROUND}} {
+      lappend next $name
     }
   }
-  note "Route round $round: [dict size $route_nets] nets, $iterations iterations, $markers markers,\
-    [llength $extra] more nets for the next round"
-  if {$markers == 0 || $round == $rounds} {
+  note "Route round $round: [llength $round_nets] nets, $iterations iterations, $router_markers router markers,\
+    [expr {$router_markers > 0 ? "no check" : "$check_markers check markers"}], [llength $next] nets for the next round"
+  if {$router_markers == 0 && $check_markers == 0} {
     break
   }
-  set channel [open $out/eco1_extra_nets.txt a]
-  foreach name $extra {
-    puts $channel $name
-    dict set route_nets $name [$block findNet $name]
+  if {$round == $rounds} {
+    error "the ECO's nets still route with markers after $rounds rounds"
   }
-  close $channel
+  if {![llength $next]} {
+    error "round $round leaves markers on supply nets only"
+  }
+  set round_nets $next
+  set route_def $out/eco1_round_[expr {$round + 1}].def
+  write_def $route_def
 }
-if {$markers > 0} {
-  error "the changed nets still route with $markers markers after $rounds rounds"
-}
-
-# The routed nets from the scratch session
-set encoded [import_routes $out/eco1_routed.def $route_nets]
-if {$encoded != [dict size $route_nets]} {
-  error "routes for $encoded of [dict size $route_nets] nets in the scratch session's DEF"
-}
-note "Nets with new wires: $encoded, of which [expr {$encoded - [dict size $changed_nets]}] for markers"
+set channel [open $out/eco1_routed_nets.txt w]
+puts $channel [join [lsort [dict keys $route_nets]] \n]
+close $channel
+note "Nets with new wires: [dict size $route_nets], of which\
+  [expr {[dict size $route_nets] - [dict size $changed_nets]}] unchanged nets of markers"
 
 set antenna_violations [check_antennas -report_file $reports/5_eco1_antennas.txt]
 note "Antenna violations: $antenna_violations"

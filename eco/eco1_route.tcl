@@ -1,7 +1,7 @@
-# Detailed route of the ECO's changed nets in a scratch session read from
+# Detailed route of some of the ECO's nets in a scratch session read from
 # DEF. Every other routed net becomes a special net with its shapes as
 # special wires, so that the router keeps it exactly and routes only the
-# changed nets, on their guides.
+# nets of the round, on their guides.
 source flow/setup.tcl
 set out $::env(STAGE_DIR)
 set reports $out/reports
@@ -10,23 +10,17 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $out/eco1_placed.def
+read_def $::env(ECO_ROUTE_DEF)
 set block [ord::get_db_block]
 
-# Nets to route: the changed nets, and the nets of earlier rounds'
-# markers, which lose their wires here
+# Nets of this round, which lose their wires here. A net that an earlier
+# round held comes in as special wiring.
 set changed [dict create]
-foreach file [list $out/eco1_nets.txt $out/eco1_extra_nets.txt] {
-  if {[file exists $file]} {
-    set channel [open $file]
-    foreach name [split [string trim [read $channel]] \n] {
-      if {$name ne ""} {
-        dict set changed $name 1
-      }
-    }
-    close $channel
-  }
+set channel [open $::env(ECO_ROUTE_NETS)]
+foreach name [split [string trim [read $channel]] \n] {
+  dict set changed $name 1
 }
+close $channel
 dict for {name value} $changed {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -34,6 +28,12 @@ dict for {name value} $changed {
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+  if {[$net isSpecial]} {
+    foreach special_wire [$net getSWires] {
+      odb::dbSWire_destroy $special_wire
+    }
+    $net clearSpecial
   }
 }
 
@@ -96,4 +96,4 @@ set_thread_count $::env(THREADS)
 detailed_route -output_drc $reports/5_eco1_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 puts "Detailed route markers: [drt::detailed_route_num_drvs]"
 
-write_def $out/eco1_routed.def
+write_def $::env(ECO_ROUTE_OUT)
