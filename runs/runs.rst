@@ -156,6 +156,17 @@ Area is the standard-cell area without taps and fill.
      - not run
      - 54,838
      - not measured
+   * - `r14 <r14_eco1.rst>`_
+     - de26cad
+     - 2
+     - ECO 1 on r12's database, fourth and fifth tries: routed clean in the scratch sessions in six rounds, frozen goals met (238 cells added, 0 moved, 331 nets routed again); stopped at the flow's ECO stage, whose routing check found 240 markers around the new cells
+     - +36.4 (flow)
+     - 0
+     - +1.6 (flow)
+     - 0
+     - 240 markers (flow check)
+     - 54,838
+     - not measured
 
 Run r09 started on r10's inputs and was lost with its build machine during
 detailed routing. Its clock-tree figures equal r10's.

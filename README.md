@@ -122,6 +122,10 @@ stay listed:
   cycles rather than a proof, and equivalence is checked with scan_en and
   scan_mode at 0 only.
 - The sign-off DRC ran the deck on 50 of the die's 247 windows.
+- The ECO stage of the flow reads its routing check's net names without
+  their escapes, so it would not route a marker's bus or port net again
+  (a run r14 finding). Release 1.0's check found no marker, so its
+  database is not affected.
 
 ## Release 1.1 (ECO 1), not signed off
 
@@ -148,14 +152,22 @@ the changed nets in a scratch session in which every other net is held
 and views stages then run on the ECO's folder.
 
 Release 1.1 is not signed off. Three tries of the stage on run r12's
-database failed: the incremental global route took the wires of untouched
-nets, the changed nets kept router markers around the packed new cells, and
-the third try, which routed clean with 238 cells added, no release 1.0 cell
-moved or removed and 325 nets routed again (the sign-off command's frozen
-check, within the ECO's goals), put new flops on a clock leaf that carries
-release 1.0's tightest hold path, which then missed by 3.7 ps at FF. Each
-cause is fixed in the stage, and no try with all three fixes has reached
-sign-off. The tries are recorded in [runs/r13_eco1.rst](runs/r13_eco1.rst).
+database failed in run r13: the incremental global route took the wires of
+untouched nets, the changed nets kept router markers around the packed new
+cells, and the third try, which routed clean with 238 cells added, no
+release 1.0 cell moved or removed and 325 nets routed again (the sign-off
+command's frozen check, within the ECO's goals), put new flops on a clock
+leaf that carries release 1.0's tightest hold path, which then missed by
+3.7 ps at FF ([runs/r13_eco1.rst](runs/r13_eco1.rst)). Two more tries
+failed in run r14 ([runs/r14_eco1.rst](runs/r14_eco1.rst)). The fourth lost
+the escapes of bus net names in the router's markers and kept one short
+through every round. The fifth routed clean in the scratch sessions and met
+the frozen goals (238 cells added, none moved or removed, 331 nets routed
+again), but the flow's routing check found 240 markers around the new
+cells, because the scratch session holds every other net as special
+wiring, which the router checks with fewer rules and never against a
+placed cell. The stage now checks each round in the database and routes
+the nets of its markers again. No try with that check has finished yet.
 
 ## Tools
 
