@@ -637,6 +637,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
 destroy_wires $changed_nets
 global_route -end_incremental -congestion_report_file $reports/5_eco1_congestion.rpt
 hold_start 0
@@ -741,30 +742,28 @@ close $channel
 note [format "Routing check area: %.1f to %.1f um by %.1f to %.1f um" \
   [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($y2) / $dbu}]]
 
-# The first round routes the changed nets. Each round's wires are brought
-# into this database, and a round whose scratch route is clean is checked
-# here by the flow's routing check around the new cells, because the
-# scratch session misses markers against held nets. The router checks a
-# wire against special wiring with fewer rules, and a held wire against a
-# placed cell not at all. Routed clean in its scratch session, the fifth
-# try on run r12's database had 240 markers in the flow's check, from
-# corner spacing, end-of-line rules and touching shapes, and from release
-# 1.0's M2 wires over the M2 pins of new scan flops. The next round starts
-# from this database and routes again only the nets of the markers. Routed
-# from the start in every round, that try went from 1 to 3 to 16 markers
-# in its third to fifth rounds.
-file delete {*}[glob -nocomplain $out/eco1_routed_*.def $out/eco1_round_*.def]
-set round_nets [dict keys $changed_nets]
-set route_def $out/eco1_placed.def
-set route_nets [dict create]
-set rounds 8
+# The first round routes the changed nets, and each later round routes
+# them with the nets of every marker so far, from the start again. A
+# round's wires are brought into this database, and a round whose scratch
+# route is clean is checked here by the flow's routing check around the
+# new cells, because the router checks a wire against special wiring with
+# fewer rules, and a held wire against a placed cell not at all. Routed
+# clean in its scratch sessions, the fifth try on run r12's database had
+# 240 markers in the flow's check, mostly corner spacing, end-of-line rules
+# and touching shapes against held nets, and release 1.0's M2 wires over
+# the M2 pins of new scan flops. Rounds
+# that routed only the nets of the markers from the last round's result
+# went from 66 to 53 markers in run r15.
+file delete {*}[glob -nocomplain $out/eco1_routed_*.def]
+set route_nets $changed_nets
+set rounds 10
 for {set round 1} {$round <= $rounds} {incr round} {
   set iterations [expr {$round == 1 ? 5 : 10}]
   set channel [open $out/eco1_round_nets.txt w]
-  puts $channel [join $round_nets \n]
+  puts $channel [join [dict keys $route_nets] \n]
   close $channel
   file delete $reports/5_eco1_drc.rpt
-  exec env ECO_ROUTE_ITERATIONS=$iterations ECO_ROUTE_DEF=$route_def ECO_ROUTE_NETS=$out/eco1_round_nets.txt \
+  exec env ECO_ROUTE_ITERATIONS=$iterations ECO_ROUTE_NETS=$out/eco1_round_nets.txt \
     ECO_ROUTE_OUT=$out/eco1_routed_$round.def openroad -no_init -no_splash -exit -threads $::env(THREADS) \
     -log $reports/5_eco1_route_$round.log eco/eco1_route.tcl > /dev/null 2>@1
   set channel [open $reports/5_eco1_route_$round.log]
@@ -774,21 +773,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     error "no marker count in $reports/5_eco1_route_$round.log"
   }
 
-  set nets [dict create]
-  foreach name $round_nets {
-    dict set nets $name [$block findNet $name]
-  }
-  set encoded [import_routes $out/eco1_routed_$round.def $nets]
-  if {$encoded != [dict size $nets]} {
-    error "routes for $encoded of [dict size $nets] nets in round $round's DEF"
-  }
-  set route_nets [dict merge $route_nets $nets]
-
   set check_markers 0
   if {$router_markers > 0} {
     file copy -force $reports/5_eco1_drc.rpt $reports/5_eco1_drc_$round.rpt
     set marker_nets [router_marker_nets $reports/5_eco1_drc.rpt]
   } else {
+    set encoded [import_routes $out/eco1_routed_$round.def $route_nets]
+    if {$encoded != [dict size $route_nets]} {
+      error "routes for $encoded of [dict size $route_nets] nets in round $round's DEF"
+    }
     write_db $out/5_eco1_check.odb
     exec env ECO_ODB=$out/5_eco1_check.odb ECO_MARKERS=$reports/5_eco1_check_$round.rpt \
       ECO_BOXES=$out/eco1_check.boxes openroad -no_init -no_splash -exit -threads $::env(THREADS) \
@@ -801,30 +794,31 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     set marker_nets [check_marker_nets $reports/5_eco1_check_$round.rpt]
   }
-  set next {}
+  set extra {}
   foreach name $marker_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "marker net $name is not in the database"
     }
-    if {[lsearch -exact $next $name] < 0 && [$net getSigType] ni {POWER GROUND}} {
-      lappend next $name
+    if {![dict exists $route_nets $name] && [lsearch -exact $extra $name] < 0 \
+      && [$net getSigType] ni {POWER GROUND}} {
+      lappend extra $name
     }
   }
-  note "Route round $round: [llength $round_nets] nets, $iterations iterations, $router_markers router markers,\
-    [expr {$router_markers > 0 ? "no check" : "$check_markers check markers"}], [llength $next] nets for the next round"
+  note "Route round $round: [dict size $route_nets] nets, $iterations iterations, $router_markers router markers,\
+    [expr {$router_markers > 0 ? "no check" : "$check_markers check markers"}], [llength $extra] more nets"
   if {$router_markers == 0 && $check_markers == 0} {
     break
   }
   if {$round == $rounds} {
     error "the ECO's nets still route with markers after $rounds rounds"
   }
-  if {![llength $next]} {
-    error "round $round leaves markers on supply nets only"
+  if {![llength $extra]} {
+    error "round $round leaves markers on its own nets and supply nets only, so the next round would repeat it"
   }
-  set round_nets $next
-  set route_def $out/eco1_round_[expr {$round + 1}].def
-  write_def $route_def
+  foreach name $extra {
+    dict set route_nets $name [$block findNet $name]
+  }
 }
 set channel [open $out/eco1_routed_nets.txt w]
 puts $channel [join [lsort [dict keys $route_nets]] \n]

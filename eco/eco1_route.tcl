@@ -10,11 +10,10 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $::env(ECO_ROUTE_DEF)
+read_def $out/eco1_placed.def
 set block [ord::get_db_block]
 
-# Nets of this round, which lose their wires here. A net that an earlier
-# round held comes in as special wiring.
+# Nets of this round, which lose their wires here
 set changed [dict create]
 set channel [open $::env(ECO_ROUTE_NETS)]
 foreach name [split [string trim [read $channel]] \n] {
@@ -28,12 +27,6 @@ dict for {name value} $changed {
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-  }
-  if {[$net isSpecial]} {
-    foreach special_wire [$net getSWires] {
-      odb::dbSWire_destroy $special_wire
-    }
-    $net clearSpecial
   }
 }
 
