@@ -111,7 +111,7 @@ this does not touch release 1.0.
 Next try
 --------
 
-The stage now checks its own result in the database. Each round's wires
+At commit 30a56cc the stage checks its own result in the database. Each round's wires
 are brought into the database at once, and a round whose scratch route is
 clean is checked by the flow's routing check in boxes over the area of the
 new cells (5 um around them). The nets of any marker, changed or held, are

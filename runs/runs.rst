@@ -167,6 +167,17 @@ Area is the standard-cell area without taps and fill.
      - 240 markers (flow check)
      - 54,838
      - not measured
+   * - `r15 <r15_eco1.rst>`_
+     - 30a56cc
+     - 2
+     - ECO 1 on r12's database, sixth try: rounds of only the markers' nets from the database, 66 then 53 router markers; stopped in the third round
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 53 router markers
+     - 54,838
+     - not measured
 
 Run r09 started on r10's inputs and was lost with its build machine during
 detailed routing. Its clock-tree figures equal r10's.

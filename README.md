@@ -166,8 +166,12 @@ the frozen goals (238 cells added, none moved or removed, 331 nets routed
 again), but the flow's routing check found 240 markers around the new
 cells, because the scratch session holds every other net as special
 wiring, which the router checks with fewer rules and never against a
-placed cell. The stage now checks each round in the database and routes
-the nets of its markers again. No try with that check has finished yet.
+placed cell. Run r15 checked each round in the database and routed only
+the nets of the last markers from there, which left 53 of 66 markers after
+its second round ([runs/r15_eco1.rst](runs/r15_eco1.rst)). The stage now
+routes every round from the placed start with the nets of all markers so
+far, and checks a clean round in the database. No try of it has finished
+yet.
 
 ## Tools
 
