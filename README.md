@@ -146,10 +146,12 @@ finds the difference against release 1.0's netlist by function
 ([eco/netlist_diff.py](eco/netlist_diff.py): 236 cells, 34 of them flops,
 and 32 reconnected inputs), adds the new cells in free sites beside the
 logic they join, makes the new flops scan flops on a chain, clocks them
-from existing leaf nets, repairs timing on the new logic, and routes only
-the changed nets in a scratch session in which every other net is held
-([eco/eco1_route.tcl](eco/eco1_route.tcl)). The flow's ECO, finish, GDS
-and views stages then run on the ECO's folder.
+from existing leaf nets, repairs timing on the new logic, and routes the
+changed nets in rounds in a scratch session in which every other net is
+held ([eco/eco1_route.tcl](eco/eco1_route.tcl)). A round that routes clean
+there is checked in the database by the flow's routing check, and the nets
+of its markers join the next round. The flow's ECO, finish, GDS and views
+stages then run on the ECO's folder.
 
 Release 1.1 is not signed off. Three tries of the stage on run r12's
 database failed in run r13: the incremental global route took the wires of
