@@ -647,8 +647,9 @@ report_slack_summary $summary "Patched, global route, after repair"
 note "Repair cells: [llength $repair_cells]"
 
 # Detailed route in rounds, each in a scratch session from DEF in which
-# every net outside the round is held as special wiring
-# (eco/eco1_route.tcl). Routed in this session with every other net's
+# only the round's nets have guides and every other net keeps its wires
+# (eco/eco1_route.tcl). In run r17 such a session stopped with DRT-1231
+# on a pin of a net outside the round. Routed in this session with every other net's
 # wires kept, the router also rips up and reroutes neighbours, and run
 # r08's try of that stopped on a kept pin without an access point.
 set lost [dict create]
@@ -754,8 +755,152 @@ note [format "Routing check area: %.1f to %.1f um by %.1f to %.1f um" \
 # the M2 pins of new scan flops. Rounds
 # that routed only the nets of the markers from the last round's result
 # went from 66 to 53 markers in run r15.
+# Start nets whose wires on Metal2 and above lie over or within 36 nm of
+# a new cell's pin on the same layer. The router checks a held wire
+# against a placed cell not at all, and in run r16 such wires of release
+# 1.0 over the Metal2 pins of the 34 new scan flops (SDFHx1) gave 147 of
+# the 323 markers of the flow's check around the new cells, on 110 nets.
+# These nets route with the changed nets from the first round.
+proc pin_boxes {inst} {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] < 2} {
+          continue
+        }
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        switch $orient {
+          R0 {}
+          MX {lassign [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] x1 y1 x2 y2}
+          MY {lassign [list [expr {$width - $x2}] $y1 [expr {$width - $x1}] $y2] x1 y1 x2 y2}
+          R180 {lassign [list [expr {$width - $x2}] [expr {$height - $y2}] [expr {$width - $x1}] [expr {$height - $y1}]] x1 y1 x2 y2}
+          default {error "new cell [$inst getName] has orientation $orient"}
+        }
+        lappend boxes [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc nets_over_new_pins {bloat} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_status [$inst getName]]} {
+      foreach box [pin_boxes $inst] {
+        lassign $box layer x1 y1 x2 y2
+        lappend boxes [list $layer [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
+      }
+    }
+  }
+  if {![llength $boxes]} {
+    return [dict create]
+  }
+  set reach [expr {2 * $::dbu}]
+  set found [dict create]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$::block getNets] {
+    if {[dict exists $::changed_nets [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    # Pins' extent of the net, with 2 um for detours, against the boxes
+    set nx1 1e18
+    set ny1 1e18
+    set nx2 -1e18
+    set ny2 -1e18
+    foreach iterm [$net getITerms] {
+      set b [[$iterm getInst] getBBox]
+      set nx1 [expr {min($nx1, [$b xMin])}]
+      set ny1 [expr {min($ny1, [$b yMin])}]
+      set nx2 [expr {max($nx2, [$b xMax])}]
+      set ny2 [expr {max($ny2, [$b yMax])}]
+    }
+    foreach bterm [$net getBTerms] {
+      set b [$bterm getBBox]
+      set nx1 [expr {min($nx1, [$b xMin])}]
+      set ny1 [expr {min($ny1, [$b yMin])}]
+      set nx2 [expr {max($nx2, [$b xMax])}]
+      set ny2 [expr {max($ny2, [$b yMax])}]
+    }
+    set near {}
+    foreach box $boxes {
+      lassign $box layer x1 y1 x2 y2
+      if {$x1 <= $nx2 + $reach && $x2 >= $nx1 - $reach && $y1 <= $ny2 + $reach && $y2 >= $ny1 - $reach} {
+        lappend near $box
+      }
+    }
+    if {![llength $near]} {
+      continue
+    }
+    set shapes {}
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set via_box [$via getBBox]
+          set dx [expr {[$shape xMin] - [$via_box xMin]}]
+          set dy [expr {[$shape yMin] - [$via_box yMin]}]
+          foreach via_shape [$via getBoxes] {
+            set layer [$via_shape getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+              lappend shapes [list [$layer getName] [expr {[$via_shape xMin] + $dx}] [expr {[$via_shape yMin] + $dy}] \
+                [expr {[$via_shape xMax] + $dx}] [expr {[$via_shape yMax] + $dy}]]
+            }
+          }
+        } else {
+          lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach shape $shapes {
+      lassign $shape layer sx1 sy1 sx2 sy2
+      foreach box $near {
+        lassign $box box_layer x1 y1 x2 y2
+        if {$layer eq $box_layer && $sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+          dict set found [$net getName] $net
+          break
+        }
+      }
+      if {[dict exists $found [$net getName]]} {
+        break
+      }
+    }
+  }
+  return $found
+}
+
+set over_pins [nets_over_new_pins [expr {36 * $dbu / 1000}]]
+note "Start nets with wires over or within 36 nm of new cells' pins: [dict size $over_pins]"
+set channel [open $out/eco1_pin_nets.txt w]
+puts $channel [join [lsort [dict keys $over_pins]] \n]
+close $channel
+
 file delete {*}[glob -nocomplain $out/eco1_routed_*.def]
-set route_nets $changed_nets
+set route_nets [dict merge $changed_nets $over_pins]
 set rounds 10
 for {set round 1} {$round <= $rounds} {incr round} {
   set iterations [expr {$round == 1 ? 5 : 10}]

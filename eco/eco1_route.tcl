@@ -1,7 +1,11 @@
 # Detailed route of some of the ECO's nets in a scratch session read from
-# DEF. Every other routed net becomes a special net with its shapes as
-# special wires, so that the router keeps it exactly and routes only the
-# nets of the round, on their guides.
+# DEF. Only the nets of the round get guides, and the router keeps the
+# wires of every other net as they are and routes only the round's nets.
+# Other nets stay ordinary nets, so that the router checks the new wires
+# against them by every rule. Nets with a non-default rule become special
+# nets with their shapes as special wires: read from DEF, their tapered
+# vias at the pins lose the taper, and the router then reports spacing
+# markers on wires that it does not route.
 source flow/setup.tcl
 set out $::env(STAGE_DIR)
 set reports $out/reports
@@ -55,7 +59,7 @@ set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $changed [$net getName]]} {
+  if {$wire eq "NULL" || [dict exists $changed [$net getName]] || [$net getNonDefaultRule] eq "NULL"} {
     continue
   }
   set special_wire [odb::dbSWire_create $net ROUTED]
@@ -81,7 +85,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "Held nets: $held, changed nets: [dict size $changed]"
+puts "Nets held as special wiring: $held, nets of the round: [dict size $changed]"
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 read_guides $out/eco1_route.guide

@@ -178,6 +178,17 @@ Area is the standard-cell area without taps and fill.
      - 53 router markers
      - 54,838
      - not measured
+   * - `r17 <r17_rebuild_eco1.rst>`_
+     - ce09d04
+     - 2
+     - release 1.0 from an empty build folder on a new machine (views byte-equal); ECO 1's seventh try, with held nets as ordinary nets in the route rounds, ended in its first round
+     - +43.6
+     - 0.0
+     - +21.4
+     - 0
+     - 0 (1.0); ECO not routed
+     - 57,596
+     - not measured
 
 Run r09 started on r10's inputs and was lost with its build machine during
 detailed routing. Its clock-tree figures equal r10's.

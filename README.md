@@ -172,8 +172,17 @@ placed cell. Run r15 checked each round in the database and routed only
 the nets of the last markers from there, which left 53 of 66 markers after
 its second round ([runs/r15_eco1.rst](runs/r15_eco1.rst)). The stage now
 routes every round from the placed start with the nets of all markers so
-far, and checks a clean round in the database. No try of it has finished
-yet.
+far, and checks a clean round in the database. It also routes, from the
+first round, the start nets whose wires lie over or within 36 nm of a new
+cell's pin, and in its scratch session it keeps the nets outside the round
+as ordinary nets without guides, so that the router checks new wires
+against them by every rule, with only the nets of a non-default rule held
+as special wiring. Run r17 rebuilt release 1.0 from an empty build folder
+on a new machine (every view byte-equal to the committed one, final
+figures equal to r12's; sign-off not run on it) and tried the stage on it:
+the first round (370 nets) stopped with DRT-1231, a pin without an access
+point on a net outside the round ([runs/r17_rebuild_eco1.rst](runs/r17_rebuild_eco1.rst)).
+No try of the current stage has finished yet.
 
 ## Tools
 
