@@ -899,6 +899,41 @@ set channel [open $out/eco1_pin_nets.txt w]
 puts $channel [join [lsort [dict keys $over_pins]] \n]
 close $channel
 
+# Nets of the pins that the router stopped on, reported as
+# "[ERROR DRT-1231] Pin INST/PIN does not have access point" with the
+# instance name as the database keeps it. In run r17 the first round
+# stopped so ten minutes in, on a pin of a held net whose wire the router
+# had taken up and could not route again without a guide. Such nets
+# route with the next round, as the markers' nets do.
+proc access_point_nets {log} {
+  set nets {}
+  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      set bterm [$::block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        error "DRT-1231 pin $pin is neither a port nor an instance pin"
+      }
+      set net [$bterm getNet]
+    } else {
+      set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 pin $pin: no such instance in the database"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 pin $pin has no net"
+      }
+      set net [$iterm getNet]
+    }
+    lappend nets [$net getName]
+  }
+  if {[string match {*DRT-1231*} $log] && ![llength $nets]} {
+    error "a DRT-1231 line that does not parse"
+  }
+  return $nets
+}
+
 file delete {*}[glob -nocomplain $out/eco1_routed_*.def]
 set route_nets [dict merge $changed_nets $over_pins]
 set rounds 10
@@ -908,18 +943,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts $channel [join [dict keys $route_nets] \n]
   close $channel
   file delete $reports/5_eco1_drc.rpt
-  exec env ECO_ROUTE_ITERATIONS=$iterations ECO_ROUTE_NETS=$out/eco1_round_nets.txt \
+  set failed [catch {exec env ECO_ROUTE_ITERATIONS=$iterations ECO_ROUTE_NETS=$out/eco1_round_nets.txt \
     ECO_ROUTE_OUT=$out/eco1_routed_$round.def openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-    -log $reports/5_eco1_route_$round.log eco/eco1_route.tcl > /dev/null 2>@1
+    -log $reports/5_eco1_route_$round.log eco/eco1_route.tcl > /dev/null 2>@1} result]
   set channel [open $reports/5_eco1_route_$round.log]
   set route_log [read $channel]
   close $channel
-  if {![regexp -line {^Detailed route markers: (\d+)} $route_log -> router_markers]} {
-    error "no marker count in $reports/5_eco1_route_$round.log"
-  }
-
+  set access_nets [access_point_nets $route_log]
   set check_markers 0
-  if {$router_markers > 0} {
+  if {[llength $access_nets]} {
+    # The router stopped on pins without an access point: their nets
+    # route in the next round
+    set router_markers -1
+    set outcome "router stopped on [llength $access_nets] pins without access point, no check"
+    set marker_nets $access_nets
+  } elseif {$failed} {
+    error "round $round's route stopped: $result (see $reports/5_eco1_route_$round.log)"
+  } elseif {![regexp -line {^Detailed route markers: (\d+)} $route_log -> router_markers]} {
+    error "no marker count in $reports/5_eco1_route_$round.log"
+  } elseif {$router_markers > 0} {
+    set outcome "$router_markers router markers, no check"
     file copy -force $reports/5_eco1_drc.rpt $reports/5_eco1_drc_$round.rpt
     set marker_nets [router_marker_nets $reports/5_eco1_drc.rpt]
   } else {
@@ -938,6 +981,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       error "no marker count in $reports/5_eco1_check_$round.log"
     }
     set marker_nets [check_marker_nets $reports/5_eco1_check_$round.rpt]
+    set outcome "0 router markers, $check_markers check markers"
   }
   set extra {}
   foreach name $marker_nets {
@@ -950,8 +994,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       lappend extra $name
     }
   }
-  note "Route round $round: [dict size $route_nets] nets, $iterations iterations, $router_markers router markers,\
-    [expr {$router_markers > 0 ? "no check" : "$check_markers check markers"}], [llength $extra] more nets"
+  note "Route round $round: [dict size $route_nets] nets, $iterations iterations, $outcome, [llength $extra] more nets"
   if {$router_markers == 0 && $check_markers == 0} {
     break
   }
