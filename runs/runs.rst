@@ -189,6 +189,17 @@ Area is the standard-cell area without taps and fill.
      - 0 (1.0); ECO not routed
      - 57,596
      - not measured
+   * - `r18 <r18_rebuild_eco1.rst>`_
+     - e9ada34
+     - 2
+     - release 1.0 from an empty build folder on a new machine (views byte-equal, SIGNOFF PASS, own checks pass); ECO 1's eighth try routed clean in five rounds (405 nets, 238 cells added), finish, GDS and views
+     - +36.7 (ECO, final report)
+     - 0.0
+     - +5.0 (func, FF, final report)
+     - 0
+     - 0 router markers, 0 flow-check markers
+     - 57,834
+     - 7,908.9
 
 Run r09 started on r10's inputs and was lost with its build machine during
 detailed routing. Its clock-tree figures equal r10's.

@@ -1,0 +1,172 @@
+r18: release 1.0 from an empty build folder on a new machine, and ECO 1's eighth try
+======================================================================================
+
+Release 1.0
+-----------
+
+The build machine was replaced again, so the build folder was empty. Run
+r18 built release 1.0 at commit 406b1ed, whose flow inputs are those of
+release 1.0, with one call of ``make views``
+at 8 threads, started at 18:04. The stage files carry these times:
+
+=================  =====  ==========================================
+Stage              Ended  Note
+=================  =====  ==========================================
+Synthesis          18:05
+Floorplan          18:06
+Placement          18:14
+Clock tree         18:18
+Route              19:39  0 markers, 283,856 um, as in r12 and r17
+ECO                19:42
+Finish             19:58
+GDS                20:09
+=================  =====  ==========================================
+
+The flow took 1 h 54 min to the final database and 2 h 5 min to the
+views. The final report (reports/6_final_summary.txt) equals r12's and
+r17's: setup +43.6 ps at SS and +257.2 ps at FF, hold +21.4 ps at SS and
++5.1 ps at FF (func), clk skew 45.6 ps and port-register offset 10.3 ps at
+SS. Every built view (LEF, Liberty at SS and FF, SDC by mode, budgets and
+the four pin orders) came out byte-equal to the committed one, by ``cmp``.
+
+``make checks`` on this build's final database and SPEF passed: the
+floorplan check 37 of 37, scan shift on all eight chains, the four-state
+simulation, SLVT at 0.2% of cells, and the stall loop at +268.3 ps.
+
+``signoff run signoff/exshaw_nlf.toml -j 3`` (without ``--record``, so
+runs/signoff.csv was not written) then ran on this build at commit
+406b1ed with sign-off command 1.6d, beside the ECO's route rounds, and took
+42 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 568 s
+   PASS  routing      6 of 6 items passed, 1363 s
+   PASS  drc          3 of 3 items passed, 2463 s
+   PASS  mutants      2 of 2 items passed, 2522 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... wire_length_um=2.8394e+05 power_mw=42.511 period_ns=0.941 setup_slack_ns=0.043592 hold_slack_ns=0.001448 ...
+   SIGNOFF PASS exshaw_nlf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The mutant draw's two survivors are the same two as in r12 (a held SRAM
+address bit, ``g_bank[1].u_bank.sampled_address[7]``, and the reset of
+``edge_sent``).
+
+ECO 1, eighth try
+-----------------
+
+``make build/exshaw_nlf_eco1/5_route.odb`` at 8 threads, started at 20:00
+on this build, ran the ECO stage (eco/eco1.tcl) of commit e9ada34, with one
+change since r17: a route round whose scratch session stops with DRT-1231 (a pin
+without an access point) is a round result. The stage reads the pins of
+those lines from the round's log, takes their nets, and routes them in
+the next round like the nets of markers. A line that does not parse, or
+an instance that is not in the database, stops the stage; that was tried
+once on this build's floorplan database with a made-up pin and a garbled
+line, and both stopped it.
+
+The netlist difference, placement, clock, scan and repair came out as in
+r16 and r17: 236 cells (34 of them flops) and 32 reconnected inputs, the
+34 new scan flops on one chain between ``u_regs.issued_count[19]_reg`` and
+``u_regs.issued_count[21]_reg``, the new cells legalized within 14.0 um of
+their first places, 2 hold buffers, and at global route setup +43.6 ps and
+hold +5.5 ps at SS, setup +257.5 ps and hold +1.0 ps at FF. The route
+rounds, from the stage's summary (reports/5_eco1_summary.txt):
+
+.. code-block:: text
+
+   Changed nets: 299
+   Start nets with wires over or within 36 nm of new cells' pins: 71
+   Route round 1: 370 nets, 5 iterations, router stopped on 1 pins without access point, no check, 1 more nets
+   Route round 2: 371 nets, 10 iterations, 35 router markers, no check, 28 more nets
+   Route round 3: 399 nets, 10 iterations, 1 router markers, no check, 1 more nets
+   Route round 4: 400 nets, 10 iterations, 0 router markers, 5 check markers, 5 more nets
+   Route round 5: 405 nets, 10 iterations, 0 router markers, 0 check markers, 0 more nets
+   Nets with new wires: 405, of which 106 unchanged nets of markers
+   Antenna violations: 0
+
+Round 1 stopped on the same pin as in r17
+(``u_fifo.g_entry[9].word[82]_reg/D``), and with its net in the round the
+router did not stop again. The first iteration of each round checks the
+whole block, about 11 minutes, and the rounds took 24, 45, 32, 34 and
+35 minutes with their checks. Of round 2's 35 markers, most were shorts on
+Metal2 between held wires and new scan flops (``u_regs.held_count[*]_reg``)
+at shapes that are not pins; the start nets over new pins are found from
+the pins only. Round 4's five markers were corner spacing in the flow's
+check, three of them against clock nets with a non-default rule, which the
+scratch session holds as special wiring; round 5 routed those clock nets
+(``clknet_0_u_regs.atoms_clk``, ``u_regs.atoms_clk``,
+``clknet_0_u_walker.state_clk``) again. The stage ended at 22:55, 2 h 55
+min after it started.
+
+The flow's ECO, finish, GDS and views stages then ran on the ECO's folder
+(``make eco1_views``). The ECO stage's extraction read setup +36.7 ps and
+hold +6.2 ps at SS, and setup +257.0 ps and hold +1.7 ps at FF, in the
+flow's mode; it swapped one cell for hold and its routing check found 0
+markers. The final report (reports/6_final_summary.txt), func mode:
+
+.. code-block:: text
+
+   corner    setup_wns    setup_tns     hold_wns     hold_tns
+   slow           36.7          0.0         21.5          0.0
+   fast          257.0          0.0          5.0          0.0
+   clock    corner    sinks     min_ps    mean_ps     max_ps  skew_ps port_offset_ps
+   clk      slow       7762      316.3      343.5      369.4     53.0         14.5
+   reg_clk  slow         80      163.7      174.9      177.7     14.0         11.1
+   cells 57834 (hold buffers 2218), cell area 7908.9 um2, macro area 4716.2 um2, utilization 55.2%
+
+The worst setup path is release 1.0's path from ``u_walker.phase[0]_reg``
+to the address of SRAM bank 1; it lost 6.9 ps, and its launch clock runs
+through ``clknet_0_u_walker.state_clk``, which round 5 routed again. The
+clk skew rose from 45.6 to 53.0 ps and the port-register offset from 10.3
+to 14.5 ps (47.05 ps allowed).
+
+Views
+~~~~~
+
+``make eco1_views`` wrote the ECO's views; they are committed in
+``views/eco1`` (commit 1654e76), so that the ECO configuration's
+[[rebuilt]] entries hold them. Against release 1.0's committed views, by
+``cmp``:
+
+- The four pin orders are byte-equal.
+- The LEF is not, which the ECO's bar calls a fault of the ECO. The pins,
+  the outline, the M1 to M4 blockage and the M9 supply pins are the same;
+  the obstruction rectangles that the abstract takes from the block's own
+  shapes differ on M5 (2,425 rectangles in 1.0, 2,418 now), M6 (661, 663),
+  M7 (916, 937) and on the threshold-voltage implant layers LVTN, LVTP,
+  RVTN and RVTP (four rectangles more on each). The differing rectangles
+  were counted by layer and not traced one by one to nets and cells; the
+  causes below are read from the stage's design. On M5 to M7 the cause is
+  that the route rounds take the wires of whole nets up and route them
+  again on every signal layer, and 106 of the 405 nets were release 1.0
+  nets routed again for markers, among them clock nets that route on M4
+  to M7. On the implant layers the cause is cells of another threshold
+  voltage where release 1.0 had none: the two hold buffers (HB4xp67, RVT)
+  and the hold swap of the flow's ECO stage (``_68484_`` to NOR2x1 RVT).
+  A top level routed against 1.0's LEF over the block on M5 to M7 could
+  therefore meet the new wires.
+- The Liberty models, the SDC by mode and the budgets differ, as expected
+  of a changed block.
+
+The fix for the next try, not yet made: keep every wire on M5 and above
+as it is in the route rounds (a net with such wires is held, and the nets
+of markers against it route instead; the round's own nets route on M2 to
+M4), and add no cell of another threshold voltage than the fill it
+replaces (hold buffers and swaps in LVT, or on sites whose fill had that
+implant).
+
+Sign-off
+~~~~~~~~
+
+``make eco1_signoff SIGNOFF_ARGS=--record`` started on this build at
+23:30, after the views were committed. Its result is not in this record.
+
+What went unchecked
+-------------------
+
+- The sign-off command and the own checks on the ECO's database.
+- The differing LEF rectangles, net by net and cell by cell.
+- Release 1.0's ``signoff run --record`` on this build (the run above was
+  without it, so runs/signoff.csv was not compared).

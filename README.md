@@ -182,7 +182,27 @@ on a new machine (every view byte-equal to the committed one, final
 figures equal to r12's; sign-off not run on it) and tried the stage on it:
 the first round (370 nets) stopped with DRT-1231, a pin without an access
 point on a net outside the round ([runs/r17_rebuild_eco1.rst](runs/r17_rebuild_eco1.rst)).
-No try of the current stage has finished yet.
+The stage now routes the nets of such pins in the next round.
+
+Run r18 ([runs/r18_rebuild_eco1.rst](runs/r18_rebuild_eco1.rst)) rebuilt
+release 1.0 on another new machine from an empty build folder at commit
+406b1ed: every view byte-equal to the committed one, the final figures
+equal to r12's, `signoff run signoff/exshaw_nlf.toml` ended `SIGNOFF PASS
+exshaw_nlf: 30 passed`, and the own checks passed. The ECO stage of commit
+e9ada34 then routed clean on it in five rounds in 2 h 55 min: 405 nets
+with new wires (299 changed nets and 106 release 1.0 nets of markers),
+238 cells added (236 of the difference and 2 hold buffers), 0 router
+markers and 0 markers in the flow's routing check. The final report reads
+setup +36.7 ps at SS and +257.0 ps at FF, hold +21.5 ps at SS and +5.0 ps
+at FF (func), clk skew 53.0 ps and port-register offset 14.5 ps at SS. Its
+views are committed in [views/eco1](views/eco1). The pin orders equal
+release 1.0's, but the LEF does not: its obstructions on M5 to M7 and on
+the implant layers changed, because the route rounds route whole nets
+again on every layer and the hold repair added cells of another threshold
+voltage. That is a fault of this try, and the fix (hold every wire on M5
+and above, and add no cell of another threshold voltage) is not made yet.
+The sign-off runs of the ECO configuration on r18's build are not in this
+commit.
 
 ## Tools
 
