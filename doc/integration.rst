@@ -51,9 +51,11 @@ Release 1.1 is made as ECO 1 on the routed database of release 1.0, so
 for the top level it is meant to change only the register map, the length
 of one scan chain (34 more flops) and a few timing figures. The ECO adds
 its cells in free sites and moves no cell of release 1.0, so the outline,
-pins, straps and keep-out stay as below. Release 1.1 is not signed off yet,
-and its views are not in ``views/``. Until they are, every figure in these
-notes is release 1.0's.
+pins, straps and keep-out stay as below. Release 1.1 is not released yet.
+The views of the last try of the ECO are in ``views/eco1``, but their LEF
+is not equal to release 1.0's (its obstructions on M5 to M7 changed), so
+they must not be used at the top level. Until release 1.1 is released,
+every figure in these notes is release 1.0's.
 
 Outline and placement
 ---------------------

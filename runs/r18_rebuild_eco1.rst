@@ -101,7 +101,9 @@ scratch session holds as special wiring; round 5 routed those clock nets
 min after it started.
 
 The flow's ECO, finish, GDS and views stages then ran on the ECO's folder
-(``make eco1_views``). The ECO stage's extraction read setup +36.7 ps and
+(``make eco1_views``), from 23:01 to 23:29. The ECO from release 1.0's
+routed database to the ECO's views thus took 3 h 29 min, and with the
+sign-off run and the own checks 3 h 55 min. The ECO stage's extraction read setup +36.7 ps and
 hold +6.2 ps at SS, and setup +257.0 ps and hold +1.7 ps at FF, in the
 flow's mode; it swapped one cell for hold and its routing check found 0
 markers. The final report (reports/6_final_summary.txt), func mode:
@@ -146,7 +148,11 @@ Views
   voltage where release 1.0 had none: the two hold buffers (HB4xp67, RVT)
   and the hold swap of the flow's ECO stage (``_68484_`` to NOR2x1 RVT).
   A top level routed against 1.0's LEF over the block on M5 to M7 could
-  therefore meet the new wires.
+  therefore meet the new wires. A query of the start database (in a scratch
+  session, not committed) found 33 of the 167 release 1.0 nets routed
+  again with wires on M5 or M6: 14 of the 61 changed 1.0 nets (among them
+  the clock leaf ``clknet_leaf_23_clk_regs``) and 19 of the 106 nets of
+  markers (among them four clock nets with a non-default rule).
 - The Liberty models, the SDC by mode and the budgets differ, as expected
   of a changed block.
 
@@ -160,13 +166,114 @@ implant).
 Sign-off
 ~~~~~~~~
 
-``make eco1_signoff SIGNOFF_ARGS=--record`` started on this build at
-23:30, after the views were committed. Its result is not in this record.
+``make eco1_signoff THREADS=8 SIGNOFF_ARGS=--record`` ran on this build at
+commit 1654e76, from 23:30 to 23:52 for the sign-off command, with the
+ECO's views committed. It wrote the ``exshaw_nlf_eco1`` rows of
+runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      10 of 10 items passed, 1 s
+   PASS  frozen       5 of 5 items passed, 329 s
+   PASS  routing      6 of 6 items passed, 777 s
+   PASS  slack        36 of 36 items passed, 254 s
+   PASS  drc          3 of 3 items passed, 1257 s
+   PASS  mutants      2 of 2 items passed, 1296 s
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: ... cell_area_um2=7821.6 wire_length_um=2.8711e+05 power_mw=42.604 period_ns=0.941 setup_slack_ns=0.036704 hold_slack_ns=0.001572 timed_endpoints=33160
+   SIGNOFF PASS exshaw_nlf_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen figures against release 1.0's repaired database
+(``build/exshaw_nlf/5_eco.odb``), from the run's report.json, with the
+goals set before the first try:
+
+===============  =====  ==========
+Figure           Value  Goal
+===============  =====  ==========
+cells_added      238    236 to 260
+cells_removed    0      at most 0
+cells_resized    1      none set
+cells_moved      0      at most 0
+nets_rerouted    404    at most 572
+===============  =====  ==========
+
+The cell resized is the hold swap of the flow's ECO stage. The ports,
+pins, pin order, outline and placement items each read 0 changes.
+
+Timing before (release 1.0, r18's build, the sign-off run above) and after
+(the ECO), worst slack in ps from the sign-off command:
+
+=====================  ======  ======
+Item                   1.0     ECO 1
+=====================  ======  ======
+setup func SS          +43.6   +36.7
+setup func TT          +202.2  +205.6
+setup func FF          +257.5  +256.8
+hold func SS           +21.4   +21.5
+hold func TT           +12.5   +12.5
+hold func FF           +5.1    +5.0
+setup shift SS         +403.8  +242.4
+setup shift TT         +568.1  +451.2
+setup shift FF         +655.3  +569.2
+hold shift SS          +3.7    +6.3
+hold shift TT          +2.6    +6.7
+hold shift FF          +1.4    +1.6
+clk skew SS            45.6    53.0
+port offset, clk, SS   10.3    14.5
+power, TT, workload    42.51   42.60  (mW)
+IR drop VDD / VSS      0.60 / 0.63  0.60 / 0.63  (%)
+=====================  ======  ======
+
+The func setup path at SS is the same path in both (``u_walker.phase[0]_reg``
+to the address of SRAM bank 1). The shift setup path at SS, TT and FF moved
+from ``rst_n`` into ``u_walker.home_partner[5]_reg`` to ``rst_n`` into
+release 1.0's ISSUED register (``u_regs.issued_count[29]_reg`` and
+``[13]``) and lost 161 ps at SS. Its cause was not traced; HELD is cleared
+with ISSUED, so the start's clear net now has more loads, but that was not
+checked. Shift runs at 10 ns, so the path keeps 242 ps.
+
+Own checks on the ECO's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1_checks``, in the same make call, passed: the floorplan check
+37 of 37 (utilization 55.2%, 7,832 of 7,832 scan flops on the chains),
+scan shift on all eight chains (chain 0 now 1,137 flops), the four-state
+simulation of the patched copy, SLVT at 0.2% of cells, and the stall loop.
+
+The stall loop, from the loop report:
+
+.. code-block:: text
+
+   1.0 (r18):  bank_hold_reg -> ... -> g_bank[1].u_bank.g_bank.u_ram/addr_in[0]   268.3 ps slack (MET)
+   ECO 1:      bank_hold_reg -> ... -> g_bank[1].u_bank.g_bank.u_ram/addr_in[0]   261.2 ps slack (MET)
+
+The path and its cells are the same, and ``edge_i_ready``'s load is
+unchanged: in both final databases the port drives only its input buffer
+(``input28``, BUFx12f SLVT), whose output net drives the same three pins
+(``_68646_/B``, ``_89326_/A``, ``_89328_/C``). The loop still lost 7.1 ps,
+because three new flops (``u_regs.held_q_reg``, ``held_count[26]`` and
+``[23]``) went on ``clknet_leaf_27_clk_regs``, the leaf that clocks the
+loop's start register ``bank_hold_reg``: its fanout went from 24 to 27 and
+the register's clock arrival from 363.0 to 367.7 ps. The counter thus
+lengthens the loop's worst path through its clock, which the ECO's bar
+does not allow: a second fault of this try. The fix for the next try is
+to keep new sinks off the clock leaves of the stall loop's registers, as
+the stage already does for the leaves of registers near a hold miss.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/exshaw_nlf_eco1.toml --release`` was not run. The
+two faults above (the LEF differs from release 1.0's, and the stall loop
+is 7.1 ps longer through a shared clock leaf) fail the ECO's own bars, so
+this build is not release 1.1 whatever the release run would say.
 
 What went unchecked
 -------------------
 
-- The sign-off command and the own checks on the ECO's database.
+- The release run on the ECO's build.
+- The cause of the shift setup loss on ``rst_n`` into ISSUED.
 - The differing LEF rectangles, net by net and cell by cell.
 - Release 1.0's ``signoff run --record`` on this build (the run above was
   without it, so runs/signoff.csv was not compared).

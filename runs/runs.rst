@@ -192,7 +192,7 @@ Area is the standard-cell area without taps and fill.
    * - `r18 <r18_rebuild_eco1.rst>`_
      - e9ada34
      - 2
-     - release 1.0 from an empty build folder on a new machine (views byte-equal, SIGNOFF PASS, own checks pass); ECO 1's eighth try routed clean in five rounds (405 nets, 238 cells added), finish, GDS and views
+     - release 1.0 from an empty build folder on a new machine (views byte-equal, SIGNOFF PASS, own checks pass); ECO 1's eighth try routed clean in five rounds (238 cells added, 0 moved, 404 nets rerouted), SIGNOFF PASS with --record and own checks pass; not released: the LEF differs from 1.0's and the stall loop lost 7.1 ps through a shared clock leaf
      - +36.7 (ECO, final report)
      - 0.0
      - +5.0 (func, FF, final report)

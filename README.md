@@ -127,7 +127,7 @@ stay listed:
   (a run r14 finding). Release 1.0's check found no marker, so its
   database is not affected.
 
-## Release 1.1 (ECO 1), not signed off
+## Release 1.1 (ECO 1), not released
 
 Release 1.1 adds one read-only register, HELD at 0x0E, which counts the
 cycles of a run in which the engine holds back an edge record
@@ -153,7 +153,7 @@ there is checked in the database by the flow's routing check, and the nets
 of its markers join the next round. The flow's ECO, finish, GDS and views
 stages then run on the ECO's folder.
 
-Release 1.1 is not signed off. Three tries of the stage on run r12's
+Release 1.1 is not released. Three tries of the stage on run r12's
 database failed in run r13: the incremental global route took the wires of
 untouched nets, the changed nets kept router markers around the packed new
 cells, and the third try, which routed clean with 238 cells added, no
@@ -195,14 +195,34 @@ with new wires (299 changed nets and 106 release 1.0 nets of markers),
 markers and 0 markers in the flow's routing check. The final report reads
 setup +36.7 ps at SS and +257.0 ps at FF, hold +21.5 ps at SS and +5.0 ps
 at FF (func), clk skew 53.0 ps and port-register offset 14.5 ps at SS. Its
-views are committed in [views/eco1](views/eco1). The pin orders equal
-release 1.0's, but the LEF does not: its obstructions on M5 to M7 and on
-the implant layers changed, because the route rounds route whole nets
-again on every layer and the hold repair added cells of another threshold
-voltage. That is a fault of this try, and the fix (hold every wire on M5
-and above, and add no cell of another threshold voltage) is not made yet.
-The sign-off runs of the ECO configuration on r18's build are not in this
-commit.
+views are committed in [views/eco1](views/eco1).
+
+`make eco1_signoff SIGNOFF_ARGS=--record` on that build at commit 1654e76
+ended `SIGNOFF PASS exshaw_nlf_eco1: 30 passed; not applicable: antenna,
+levels, faults, record`, with the frozen figures cells_added 238,
+cells_removed 0, cells_resized 1, cells_moved 0 and nets_rerouted 404
+(goals 7 of 7), and the own checks on the ECO's database passed (floorplan
+37 of 37, scan shift on all eight chains, four-state, SLVT 0.2%, stall
+loop +261.2 ps). Its figures are the `exshaw_nlf_eco1` rows of
+[runs/signoff.csv](runs/signoff.csv).
+
+Release 1.1 is still not released, because this try has two faults
+against the ECO's own bars:
+
+- The LEF is not equal to release 1.0's (the pin orders are). Its
+  obstructions on M5 to M7 and on the implant layers changed, because the
+  route rounds route whole nets again on every layer (33 of the 167
+  release 1.0 nets routed again had wires on M5 or M6) and the hold repair
+  added cells of another threshold voltage.
+- The stall loop's worst path is the same path with the same cells, and
+  `edge_i_ready` drives the same three pins behind its input buffer, but
+  the path lost 7.1 ps (268.3 to 261.2 ps), because three new flops went
+  on the clock leaf of the loop's start register.
+
+The fixes (hold every wire on M5 and above in the route rounds, add no
+cell of another threshold voltage, and keep new sinks off the stall
+loop's clock leaves) are not made yet, and `signoff run
+signoff/exshaw_nlf_eco1.toml --release` was not run.
 
 ## Tools
 
