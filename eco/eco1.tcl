@@ -59,6 +59,37 @@ foreach scene {slow fast} {
 }
 note "Leaves kept free of new sinks for hold: [lsort [dict keys $hold_leaves]]"
 
+# Leaves that clock the stall loop's registers take no new sinks. In run
+# r18 three new flops on the leaf of bank_hold_reg, which starts the loop's
+# worst path, made that leaf's registers 4.7 ps later and the loop 7.1 ps
+# longer. The loop's registers are picked as the loop report picks them:
+# registers named *stall* or *hold* fed by u_fifo.occupancy, and the
+# occupancy registers.
+set loop_registers [get_cells -quiet u_fifo.occupancy*_reg]
+set stall_count 0
+foreach cell [get_cells -quiet {*stall*_reg *hold*_reg}] {
+  foreach pin [get_fanin -to [get_pins [get_full_name $cell]/D] -startpoints_only -trace_arcs all] {
+    if {[string match u_fifo.occupancy* [get_full_name $pin]]} {
+      lappend loop_registers $cell
+      incr stall_count
+      break
+    }
+  }
+}
+set loop_leaves [dict create]
+foreach cell $loop_registers {
+  set clock_iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
+    dict set loop_leaves [[$clock_iterm getNet] getName] 1
+  }
+}
+if {$stall_count == 0 || [llength $loop_registers] == $stall_count} {
+  error "stall loop: $stall_count stall registers fed by u_fifo.occupancy and\
+    [expr {[llength $loop_registers] - $stall_count}] occupancy registers"
+}
+note "Stall-loop registers: [llength $loop_registers], their leaves kept free of new sinks: [lsort [dict keys $loop_leaves]]"
+set hold_leaves [dict merge $hold_leaves $loop_leaves]
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
