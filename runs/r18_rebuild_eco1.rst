@@ -259,7 +259,13 @@ the register's clock arrival from 363.0 to 367.7 ps. The counter thus
 lengthens the loop's worst path through its clock, which the ECO's bar
 does not allow: a second fault of this try. The fix for the next try is
 to keep new sinks off the clock leaves of the stall loop's registers, as
-the stage already does for the leaves of registers near a hold miss.
+the stage already does for the leaves of registers near a hold miss. That
+fix is in the stage since commit ce0ca21: it picks the loop's registers
+as the loop report does (7 on this build's start database, on the leaves
+``clknet_leaf_23_clk_regs`` and ``clknet_leaf_27_clk_regs``, in a scratch
+session), and stops when it finds no stall register or no occupancy
+register, which a scratch run with a wrong register name showed. No ECO
+run has used it yet.
 
 Release run
 ~~~~~~~~~~~

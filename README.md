@@ -219,10 +219,12 @@ against the ECO's own bars:
   the path lost 7.1 ps (268.3 to 261.2 ps), because three new flops went
   on the clock leaf of the loop's start register.
 
-The fixes (hold every wire on M5 and above in the route rounds, add no
-cell of another threshold voltage, and keep new sinks off the stall
-loop's clock leaves) are not made yet, and `signoff run
-signoff/exshaw_nlf_eco1.toml --release` was not run.
+Since r18 the ECO stage keeps new sinks off the clock leaves of the stall
+loop's registers (on r18's database, `clknet_leaf_23_clk_regs` and
+`clknet_leaf_27_clk_regs`, found in a scratch session; no ECO run has used
+it yet). The other two fixes (hold every wire on M5 and above in the route
+rounds, and add no cell of another threshold voltage) are not made, and
+`signoff run signoff/exshaw_nlf_eco1.toml --release` was not run.
 
 ## Tools
 
