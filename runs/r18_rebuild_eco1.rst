@@ -145,8 +145,11 @@ Views
   again on every signal layer, and 106 of the 405 nets were release 1.0
   nets routed again for markers, among them clock nets that route on M4
   to M7. On the implant layers the cause is cells of another threshold
-  voltage where release 1.0 had none: the two hold buffers (HB4xp67, RVT)
-  and the hold swap of the flow's ECO stage (``_68484_`` to NOR2x1 RVT).
+  voltage where release 1.0 had another: a count of both final databases
+  (scratch session, not committed) gives 236 new LVT cells and 2 new RVT
+  cells (the hold buffers), one LVT cell swapped to RVT by the flow's ECO
+  stage (``_68484_``, NOR2x1), and 39 fewer RVT fill cells (10,577 against
+  10,619), so new LVT cells also stand where RVT fill stood.
   A top level routed against 1.0's LEF over the block on M5 to M7 could
   therefore meet the new wires. A query of the start database (in a scratch
   session, not committed) found 33 of the 167 release 1.0 nets routed
@@ -157,11 +160,15 @@ Views
   of a changed block.
 
 The fix for the next try, not yet made: keep every wire on M5 and above
-as it is in the route rounds (a net with such wires is held, and the nets
-of markers against it route instead; the round's own nets route on M2 to
-M4), and add no cell of another threshold voltage than the fill it
-replaces (hold buffers and swaps in LVT, or on sites whose fill had that
-implant).
+as it is. A net outside the changed ones that has such wires is held, and
+the nets of markers against it route instead, on M2 to M4. This does not
+serve the 14 changed release 1.0 nets with wires on M5 or M6, which gain
+or lose pins: for them the stage must add the new branch and keep the rest
+of the wire, and whether the router can do that from a partly routed net
+has not been tried. The other half is to add no cell of another threshold
+voltage than the fill it replaces: hold buffers in LVT, no swap to RVT in
+the ECO's own flow stage, and new cells only on sites whose fill has their
+implant.
 
 Sign-off
 ~~~~~~~~
