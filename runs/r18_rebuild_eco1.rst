@@ -164,8 +164,13 @@ as it is. A net outside the changed ones that has such wires is held, and
 the nets of markers against it route instead, on M2 to M4. This does not
 serve the 14 changed release 1.0 nets with wires on M5 or M6, which gain
 or lose pins: for them the stage must add the new branch and keep the rest
-of the wire, and whether the router can do that from a partly routed net
-has not been tried. The other half is to add no cell of another threshold
+of the wire. A scratch trial on the platform's small example design (not
+committed) shows that the router does not do it by itself: a buffer input
+added to a routed four-pin net with wires on M4, the net's wire kept and a
+new incremental global route, then ``detailed_route``, left the net's 19
+shapes as they were, the new pin unconnected, and reported 0 markers. The
+branch must therefore be routed in another way and joined to the kept
+wire, and the router's 0 markers do not show an open. The other half is to add no cell of another threshold
 voltage than the fill it replaces: hold buffers in LVT, no swap to RVT in
 the ECO's own flow stage, and new cells only on sites whose fill has their
 implant.
