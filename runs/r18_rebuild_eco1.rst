@@ -214,28 +214,29 @@ The cell resized is the hold swap of the flow's ECO stage. The ports,
 pins, pin order, outline and placement items each read 0 changes.
 
 Timing before (release 1.0, r18's build, the sign-off run above) and after
-(the ECO), worst slack in ps from the sign-off command:
+(the ECO) from the sign-off command: worst slack, skew and offset in ps,
+power in mW and IR drop in percent of the supply:
 
-=====================  ======  ======
-Item                   1.0     ECO 1
-=====================  ======  ======
-setup func SS          +43.6   +36.7
-setup func TT          +202.2  +205.6
-setup func FF          +257.5  +256.8
-hold func SS           +21.4   +21.5
-hold func TT           +12.5   +12.5
-hold func FF           +5.1    +5.0
-setup shift SS         +403.8  +242.4
-setup shift TT         +568.1  +451.2
-setup shift FF         +655.3  +569.2
-hold shift SS          +3.7    +6.3
-hold shift TT          +2.6    +6.7
-hold shift FF          +1.4    +1.6
-clk skew SS            45.6    53.0
-port offset, clk, SS   10.3    14.5
-power, TT, workload    42.51   42.60  (mW)
-IR drop VDD / VSS      0.60 / 0.63  0.60 / 0.63  (%)
-=====================  ======  ======
+========================  ===========  ===========
+Item                      1.0          ECO 1
+========================  ===========  ===========
+setup func SS             +43.6        +36.7
+setup func TT             +202.2       +205.6
+setup func FF             +257.5       +256.8
+hold func SS              +21.4        +21.5
+hold func TT              +12.5        +12.5
+hold func FF              +5.1         +5.0
+setup shift SS            +403.8       +242.4
+setup shift TT            +568.1       +451.2
+setup shift FF            +655.3       +569.2
+hold shift SS             +3.7         +6.3
+hold shift TT             +2.6         +6.7
+hold shift FF             +1.4         +1.6
+clk skew SS               45.6         53.0
+port offset, clk, SS      10.3         14.5
+power, TT, workload (mW)  42.51        42.60
+IR drop VDD / VSS (%)     0.60 / 0.63  0.60 / 0.63
+========================  ===========  ===========
 
 The func setup path at SS is the same path in both (``u_walker.phase[0]_reg``
 to the address of SRAM bank 1). The shift setup path at SS, TT and FF moved
