@@ -30,6 +30,7 @@ module exshaw_nlf #(
 
   // Resets
   logic core_reset;
+  logic core_reset_early;
   logic reg_reset;
   logic handshake_reset;
 
@@ -117,25 +118,30 @@ module exshaw_nlf #(
   logic         pipeline_busy;
 
   // Reset synchronizers
-  nlf_reset_sync u_core_reset_sync (
-    .clk        (clk),
-    .reset_n_in (rst_n),
-    .scan_mode  (scan_mode),
-    .reset      (core_reset)
+  // The core reset has one more stage, so that load_o_ready falls on
+  // core_reset_early, one edge before the logic behind it enters reset.
+  nlf_reset_sync #(.LATE(1'b1)) u_core_reset_sync (
+    .clk         (clk),
+    .reset_n_in  (rst_n),
+    .scan_mode   (scan_mode),
+    .reset       (core_reset),
+    .reset_early (core_reset_early)
   );
 
   nlf_reset_sync u_reg_reset_sync (
-    .clk        (reg_clk),
-    .reset_n_in (reg_rst_n),
-    .scan_mode  (scan_mode),
-    .reset      (reg_reset)
+    .clk         (reg_clk),
+    .reset_n_in  (reg_rst_n),
+    .scan_mode   (scan_mode),
+    .reset       (reg_reset),
+    .reset_early ()
   );
 
   nlf_reset_sync u_handshake_reset_sync (
-    .clk        (clk),
-    .reset_n_in (~reg_reset),
-    .scan_mode  (scan_mode),
-    .reset      (handshake_reset)
+    .clk         (clk),
+    .reset_n_in  (~reg_reset),
+    .scan_mode   (scan_mode),
+    .reset       (handshake_reset),
+    .reset_early ()
   );
 
   // Register port and register file
@@ -194,6 +200,7 @@ module exshaw_nlf #(
   nlf_load_port u_load_port (
     .clk                 (clk),
     .reset               (core_reset),
+    .ready_reset         (core_reset_early),
     .scan_en             (scan_en),
     .load_i_valid        (load_i_valid),
     .load_i_data         (load_i_data),

@@ -7,6 +7,7 @@
 module nlf_load_port (
   input  logic         clk,
   input  logic         reset,
+  input  logic         ready_reset,
   input  logic         scan_en,
 
   input  logic         load_i_valid,
@@ -47,15 +48,22 @@ module nlf_load_port (
   logic [3:0]  quarter_load;
   logic [3:0]  quarter_clk;
 
-  // Pin registers
+  // Pin registers. ready_reset rises one edge before reset and falls one
+  // edge before it, so load_o_ready is 0 at every edge at which the logic
+  // behind it is in reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | ready_reset) begin
       load_o_ready <= 1'b0;
-      beat_valid <= 1'b0;
     end else begin
       load_o_ready <= ~run_active_next;
-      beat_valid <= load_i_valid & load_o_ready;
     end
+  end
+
+  // The beat and its write have no reset: a beat transferred before
+  // load_o_ready fell is written, in the first cycles of a reset too, and
+  // both are 0 two edges after load_o_ready is.
+  always_ff @(posedge clk) begin
+    beat_valid <= load_i_valid & load_o_ready;
   end
 
   always_ff @(posedge clk) begin
@@ -108,18 +116,12 @@ module nlf_load_port (
 
   // Bank and cell table writes
   always_ff @(posedge clk) begin
-    if (reset) begin
-      bank_write_enable <= '0;
-      cell_write_enable <= 1'b0;
-      table_write_enable <= 1'b0;
-    end else begin
-      bank_write_enable[0] <= beat_valid & (load_target == TARGET_BANKS) & (load_address[1:0] == 2'd0);
-      bank_write_enable[1] <= beat_valid & (load_target == TARGET_BANKS) & (load_address[1:0] == 2'd1);
-      bank_write_enable[2] <= beat_valid & (load_target == TARGET_BANKS) & (load_address[1:0] == 2'd2);
-      bank_write_enable[3] <= beat_valid & (load_target == TARGET_BANKS) & (load_address[1:0] == 2'd3);
-      cell_write_enable <= beat_valid & (load_target == TARGET_CELLS);
-      table_write_enable <= beat_valid & table_row_done;
-    end
+    bank_write_enable[0] <= beat_valid & (load_target == TARGET_BANKS) & (load_address[1:0] == 2'd0);
+    bank_write_enable[1] <= beat_valid & (load_target == TARGET_BANKS) & (load_address[1:0] == 2'd1);
+    bank_write_enable[2] <= beat_valid & (load_target == TARGET_BANKS) & (load_address[1:0] == 2'd2);
+    bank_write_enable[3] <= beat_valid & (load_target == TARGET_BANKS) & (load_address[1:0] == 2'd3);
+    cell_write_enable <= beat_valid & (load_target == TARGET_CELLS);
+    table_write_enable <= beat_valid & table_row_done;
   end
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,10 @@
 // raises its acknowledge until the request falls. Address, direction and
 // write data are frozen in reg_clk while the internal request is up, so the
 // core reads them as qualified data.
+//
+// A request on the pin is taken once: an acknowledged request that is still
+// up is not taken again, a register-port reset included, and an acknowledge
+// reaches reg_o_ack only for the request whose pins the core read.
 module nlf_reg_port (
   input  logic        reg_clk,
   input  logic        reg_reset,
@@ -29,30 +33,33 @@ module nlf_reg_port (
 );
 
   logic        request_pin;
+  logic        request_served;
+  logic        request_withdrawn;
   logic        request;
   logic        acknowledge;
   logic        acknowledge_synced;
   logic        request_synced;
   logic        acknowledge_seen;
+  logic        acknowledge_shown;
   logic        pin_clk;
   logic        read_data_clk;
   logic        hold_clk;
   logic [31:0] read_hold;
 
-  // Request pin
+  // Request pin, taken during a register-port reset as well, so that the
+  // pin is seen low there too
   always_ff @(posedge reg_clk) begin
-    if (reg_reset) begin
-      request_pin <= 1'b0;
-    end else begin
-      request_pin <= reg_i_req;
-    end
+    request_pin <= reg_i_req;
   end
 
-  // Access pins, taken at the edge that takes the request pin and frozen
-  // from then on while the core may read them
+  // Access pins, taken at every edge while no internal request is up, the
+  // one that raises it included, and frozen from then on while the core may
+  // read them. They are frozen through a register-port reset too, since the
+  // core can still perform a dropped request until the reset reaches its
+  // half of the handshake.
   nlf_clock_gate u_pin_gate (
     .clk         (reg_clk),
-    .enable      (~request & ~request_pin),
+    .enable      (~request & ~reg_reset),
     .test_enable (scan_en),
     .gated_clk   (pin_clk)
   );
@@ -72,13 +79,38 @@ module nlf_reg_port (
 
   assign acknowledge_seen = request & acknowledge_synced;
 
+  // The pin fell while the internal request was up, which a host does only
+  // at a register-port reset: the access in flight then belongs to no
+  // request on the pin, and its acknowledge is not shown.
+  always_ff @(posedge reg_clk) begin
+    if (reg_reset | ~request) begin
+      request_withdrawn <= 1'b0;
+    end else if (~request_pin) begin
+      request_withdrawn <= 1'b1;
+    end
+  end
+
+  assign acknowledge_shown = acknowledge_seen & request_pin & ~request_withdrawn;
+
+  // The request on the pin has been acknowledged. Kept through a
+  // register-port reset until the pin is seen low, so that a request still
+  // up when the reset ends is not taken again; an acknowledge that meets the
+  // reset reaches no pin and sets nothing.
+  always_ff @(posedge reg_clk) begin
+    if (~request_pin) begin
+      request_served <= 1'b0;
+    end else if (acknowledge_shown & ~reg_reset) begin
+      request_served <= 1'b1;
+    end
+  end
+
   // A new request waits for the last acknowledge to fall
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
       request <= 1'b0;
     end else if (acknowledge_seen) begin
       request <= 1'b0;
-    end else if (request_pin & ~reg_o_ack & ~acknowledge_synced) begin
+    end else if (request_pin & ~request_served & ~acknowledge_synced) begin
       request <= 1'b1;
     end
   end
@@ -87,7 +119,7 @@ module nlf_reg_port (
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
       reg_o_ack <= 1'b0;
-    end else if (acknowledge_seen) begin
+    end else if (acknowledge_shown) begin
       reg_o_ack <= 1'b1;
     end else if (~request_pin) begin
       reg_o_ack <= 1'b0;
@@ -97,7 +129,7 @@ module nlf_reg_port (
   // Read data pins
   nlf_clock_gate u_read_data_gate (
     .clk         (reg_clk),
-    .enable      (acknowledge_seen | reg_reset),
+    .enable      (acknowledge_shown | reg_reset),
     .test_enable (scan_en),
     .gated_clk   (read_data_clk)
   );
