@@ -61,6 +61,8 @@
       "+test=longstall",
       "+test=reset_core",
       "+test=reset_reg",
+      "+test=reset_reg_held",
+      "+test=reset_load",
       "+test=registers",
       "+test=edges",
       "+test=edges +ready=random +seed=2",

@@ -282,10 +282,22 @@ module exshaw_nlf_tb;
   bit prev_load_ready = 1'b0;
   bit prev_core_suspended = 1'b1;
   bit core_reset_acted = 1'b0;
-  int core_low_samples = 0;
-  int core_high_samples = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
   int load_ready_fall_cycle = -1;
-  int load_ready_fall_reset_samples = 0;
+  int load_ready_fall_reset_edges = 0;
+
+  // Load beats taken at edges 1 to 3 of the last core reset, edge 1 in bit 0
+  bit [2:0] reset_load_edges = '0;
+
+  // Edge at which a core reset withdraws the load stream, which then waits
+  // until load_paused is cleared
+  localparam int PAUSE_NONE = 0;
+  localparam int PAUSE_FALL = 1;
+  localparam int PAUSE_RISE = 2;
+
+  int load_pause = PAUSE_NONE;
+  bit load_paused = 1'b0;
 
   // edge_i_ready is held low once this many edges have left, -1 for never
   int hold_from_edge = -1;
@@ -358,32 +370,32 @@ module exshaw_nlf_tb;
     endcase
   endfunction
 
-  // Reset windows of a port, from its samples since the reset pin changed.
-  // Its outputs must be 0 while quiet, and its protocol is not checked while
-  // suspended.
-  function automatic void track_reset(input logic level, ref int low_samples, ref int high_samples,
-                                      output bit quiet, output bit suspended);
+  // Rising edges of a port's clock since its reset pin last changed, edge 1
+  // first, from the pin's level at each edge
+  function automatic void track_reset(input logic level, ref int low_edges, ref int high_edges);
     if (!level) begin
-      low_samples++;
-      high_samples = 0;
+      low_edges++;
+      high_edges = 0;
     end else begin
-      low_samples = 0;
-      if (high_samples < 1000000) begin
-        high_samples++;
+      low_edges = 0;
+      if (high_edges < 1000000) begin
+        high_edges++;
       end
     end
-    quiet = (!level && low_samples >= 4) || (level && high_samples <= 2);
-    suspended = !level || high_samples <= 2;
   endfunction
 
   // Core-side agent. After each clk edge it samples the outputs, checks both
   // valid/ready ports and drives edge_i_ready and the load beats.
   always @(posedge clk) begin : core_agent
+    logic core_level;
     bit edge_transfer;
     bit load_transfer;
+    bit ready_quiet;
     bit core_quiet;
     bit core_suspended;
+    bit load_barred;
     load_beat_t beat;
+    core_level = rst_n;
     #(clk_sample_ns);
     cycle++;
 
@@ -391,8 +403,15 @@ module exshaw_nlf_tb;
     edge_transfer = prev_edge_valid && prev_edge_ready;
     load_transfer = load_i_valid && prev_load_ready;
 
-    // core reset windows
-    track_reset(rst_n, core_low_samples, core_high_samples, core_quiet, core_suspended);
+    // Core reset windows, in edges since rst_n changed. load_o_ready is 0 in
+    // the values set from edge 3 after the fall to edge 3 after the rise, so
+    // no beat is taken from edge 4 after the fall to edge 4 after the rise.
+    // edge_o_valid is 0 from edge 4 after the fall.
+    track_reset(core_level, core_low_edges, core_high_edges);
+    ready_quiet = (!core_level && core_low_edges >= 3) || (core_level && core_high_edges <= 3);
+    core_quiet = (!core_level && core_low_edges >= 4) || (core_level && core_high_edges <= 3);
+    core_suspended = !core_level || core_high_edges <= 3;
+    load_barred = (!core_level && core_low_edges >= 4) || (core_level && core_high_edges <= 4);
     if (core_quiet) begin
       core_reset_acted = 1'b1;
     end
@@ -422,6 +441,16 @@ module exshaw_nlf_tb;
     end
 
     // load port
+    if (!core_level && core_low_edges == 1) begin
+      reset_load_edges = '0;
+    end
+    if (load_transfer && !core_level && core_low_edges <= 3) begin
+      reset_load_edges[core_low_edges - 1] = 1'b1;
+    end
+    if (load_transfer && load_barred && core_reset_acted) begin
+      fail($sformatf("load beat transferred at edge %0d after rst_n %s", core_level ? core_high_edges : core_low_edges,
+                     core_level ? "rose" : "fell"));
+    end
     if (load_transfer) begin
       if (load_queue.size() == 0) begin
         fail("bench: load transfer with an empty queue");
@@ -433,10 +462,11 @@ module exshaw_nlf_tb;
         load_beats_transferred++;
       end
     end
-    if (core_quiet && load_o_ready) begin
-      fail("load_o_ready is 1 during a core reset");
+    if (ready_quiet && load_o_ready && core_reset_acted) begin
+      fail($sformatf("load_o_ready is 1 in the value set by edge %0d after rst_n %s",
+                     core_level ? core_high_edges : core_low_edges, core_level ? "rose" : "fell"));
     end
-    if (rst_n && core_high_samples == 4 && !load_o_ready) begin
+    if (core_level && core_high_edges == 4 && !load_o_ready) begin
       fail("load_o_ready is 0 in the first cycle after the core reset ends");
     end
     if (!core_suspended && load_ready_rule == RULE_HIGH && !load_o_ready) begin
@@ -447,7 +477,7 @@ module exshaw_nlf_tb;
     end
     if (prev_load_ready && !load_o_ready && load_ready_fall_cycle < 0) begin
       load_ready_fall_cycle = cycle;
-      load_ready_fall_reset_samples = core_low_samples;
+      load_ready_fall_reset_edges = core_low_edges;
     end
     if (!prev_load_ready && load_o_ready && last_edge_cycle >= 0 && load_ready_rise_cycle < 0) begin
       load_ready_rise_cycle = cycle;
@@ -461,7 +491,13 @@ module exshaw_nlf_tb;
       edge_i_ready = 1'b0;
     end
     prev_edge_ready = edge_i_ready;
-    if (load_transfer || !load_i_valid) begin
+    if ((load_pause == PAUSE_FALL && !core_level && core_low_edges == 4) ||
+        (load_pause == PAUSE_RISE && core_level && core_high_edges == 4)) begin
+      load_paused = 1'b1;
+    end
+    if (load_paused) begin
+      load_i_valid = 1'b0;
+    end else if (load_transfer || !load_i_valid) begin
       if (load_queue.size() > 0 && int'(next_random(agent_random) % 100) >= load_gap_percent) begin
         load_i_valid = 1'b1;
         load_i_data = load_queue[0].data;
@@ -474,24 +510,58 @@ module exshaw_nlf_tb;
     prev_core_suspended = core_suspended;
   end
 
-  // Register-port monitor
+  // Register-port monitor. The request passes the input register and two
+  // flops on clk, and the acknowledge two flops on reg_clk and the output
+  // register, so reg_o_ack rises no sooner than the fourth reg_clk edge of a
+  // request. A request held across a reset counts from the end of the reset.
+  localparam int REG_ACK_EDGES = 4;
+
   bit host_write = 1'b0;
   bit reg_prev_ack = 1'b0;
+  bit reg_prev_request = 1'b0;
   logic [31:0] reg_prev_rdata = '0;
   bit reg_prev_suspended = 1'b1;
-  int reg_low_samples = 0;
-  int reg_high_samples = 0;
+  int reg_low_edges = 0;
+  int reg_high_edges = 0;
+  int reg_request_edges = 0;
+  bit reg_request_served = 1'b0;
+  bit reg_request_in_reset = 1'b0;
 
   always @(posedge reg_clk) begin : register_monitor
+    logic reg_level;
     bit reg_quiet;
     bit reg_suspended;
+    bit ack_rise;
+    reg_level = reg_rst_n;
     #(REG_SAMPLE_NS);
-    track_reset(reg_rst_n, reg_low_samples, reg_high_samples, reg_quiet, reg_suspended);
+    track_reset(reg_level, reg_low_edges, reg_high_edges);
+    reg_quiet = (!reg_level && reg_low_edges >= 4) || (reg_level && reg_high_edges <= 2);
+    reg_suspended = !reg_level || reg_high_edges <= 2;
+    ack_rise = !reg_prev_ack && reg_o_ack;
     if (reg_quiet && reg_o_ack) begin
       fail("reg_o_ack is 1 during a register-port reset");
     end
+
+    // one acknowledge for each request, after the crossing
+    if (reg_i_req && !reg_prev_request) begin
+      reg_request_in_reset = !reg_level;
+    end
+    if (ack_rise && reg_i_req && reg_request_in_reset && !reg_level) begin
+      fail("reg_o_ack rose in a register-port reset for a request raised during it");
+    end
+    reg_request_edges = (reg_level && reg_i_req) ? reg_request_edges + 1 : 0;
+    if (reg_level && ack_rise && reg_i_req) begin
+      if (reg_request_served) begin
+        fail("reg_o_ack rose a second time for a request that stayed up");
+      end else if (reg_request_edges < REG_ACK_EDGES) begin
+        fail($sformatf("reg_o_ack rose at reg_clk edge %0d of a request, sooner than the crossing allows",
+                       reg_request_edges));
+      end
+    end
+    reg_request_served = reg_i_req && (reg_request_served || reg_o_ack);
+
     if (!reg_suspended && !reg_prev_suspended) begin
-      if (!reg_prev_ack && reg_o_ack && !reg_i_req) begin
+      if (ack_rise && !reg_i_req) begin
         fail("reg_o_ack rose with no request");
       end
       if (reg_prev_ack && !reg_o_ack && reg_i_req) begin
@@ -502,6 +572,7 @@ module exshaw_nlf_tb;
       end
     end
     reg_prev_ack = reg_o_ack;
+    reg_prev_request = reg_i_req;
     reg_prev_rdata = reg_o_rdata;
     reg_prev_suspended = reg_suspended;
   end
@@ -531,6 +602,11 @@ module exshaw_nlf_tb;
   bit host_result_completed = 1'b0;
   int host_request_serial = 0;
   int host_done_serial = 0;
+
+  // host_keep_request holds an acknowledged request up until it is cleared,
+  // and host_through_reset lets a request rise and wait through reg_rst_n low
+  bit host_keep_request = 1'b0;
+  bit host_through_reset = 1'b0;
 
   task automatic reg_cycle();
     @(posedge reg_clk);
@@ -565,7 +641,7 @@ module exshaw_nlf_tb;
         end
 
         // request
-        if (reg_rst_n) begin
+        if (reg_rst_n || host_through_reset) begin
           host_write = host_request_write;
           reg_i_req = 1'b1;
           reg_i_write = host_request_write;
@@ -579,7 +655,7 @@ module exshaw_nlf_tb;
           waited = 0;
           forever begin
             reg_cycle();
-            if (!reg_rst_n || reg_o_ack) begin
+            if ((!reg_rst_n && !host_through_reset) || reg_o_ack) begin
               break;
             end
             waited++;
@@ -589,13 +665,16 @@ module exshaw_nlf_tb;
               finish_test();
             end
           end
-          if (reg_rst_n) begin
+          if (reg_rst_n && reg_o_ack) begin
             host_result_data = reg_o_rdata;
             host_ack_seen = 1'b1;
             host_ack_time = $realtime;
             host_edges_at_ack = edges_received;
             host_cycle_at_ack = cycle;
             host_result_completed = 1'b1;
+          end
+          while (host_keep_request) begin
+            reg_cycle();
           end
           host_release();
 
@@ -713,16 +792,44 @@ module exshaw_nlf_tb;
     core_reset_release();
   endtask
 
+  // A core reset that falls fall_ns after a clk edge, is low at the next
+  // low_edges rising edges and rises rise_ns after the last of them
+  task automatic core_reset_at(input real fall_ns, input int low_edges, input real rise_ns);
+    @(posedge clk);
+    #(fall_ns);
+    rst_n = 1'b0;
+    rst_n_fall_ns = $realtime;
+    load_ready_rule = RULE_NONE;
+    repeat (low_edges) @(posedge clk);
+    #(rise_ns);
+    rst_n = 1'b1;
+    rst_n_rise_ns = $realtime;
+    if (rst_n_rise_ns - rst_n_fall_ns < 4.0 * clk_period_ns) begin
+      fail("bench: rst_n was low for less than 4 cycles");
+    end
+  endtask
+
+  // Offsets within a clk cycle, in 24ths of the period, odd so that none
+  // meets an edge of clk
+  function automatic real cycle_offset(int step);
+    return clk_period_ns * real'(2 * (step % 12) + 1) / 24.0;
+  endfunction
+
+  real reg_rst_n_fall_ns = 0.0;
+  real reg_rst_n_rise_ns = 0.0;
+
   task automatic reg_reset_assert();
     @(posedge reg_clk);
     #(REG_RESET_NS);
     reg_rst_n = 1'b0;
+    reg_rst_n_fall_ns = $realtime;
   endtask
 
   task automatic reg_reset_release();
     @(posedge reg_clk);
     #(REG_RESET_NS);
     reg_rst_n = 1'b1;
+    reg_rst_n_rise_ns = $realtime;
   endtask
 
   task automatic reg_reset_pulse(input int cycles);
@@ -789,6 +896,46 @@ module exshaw_nlf_tb;
   task automatic access_after_reg_reset();
     reg_cycle();
     expect_reg(REG_ID, ID_VALUE, "first access after a register-port reset");
+  endtask
+
+  task automatic wait_for_acknowledge();
+    int waited;
+    waited = 0;
+    while (!host_ack_seen) begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail("bench: no acknowledge to hold");
+        finish_test();
+      end
+    end
+  endtask
+
+  // An acknowledged request kept up across a register-port reset of length
+  // reg_clk cycles, lowered release_delay cycles after it ends (-1: 2 cycles
+  // into it)
+  task automatic access_held_over_reg_reset(input bit write, input bit [7:0] address, input bit [31:0] data,
+                                            input bit [31:0] expected, input int length,
+                                            input int release_delay, input string what);
+    host_keep_request = 1'b1;
+    fork
+      host_post(write, address, data, write ? CHECK_DONE : CHECK_VALUE, expected, what);
+      begin
+        wait_for_request();
+        wait_for_acknowledge();
+        reg_reset_assert();
+        if (release_delay < 0) begin
+          repeat (2) @(posedge reg_clk);
+          host_keep_request = 1'b0;
+          repeat (length - 3) @(posedge reg_clk);
+        end else begin
+          repeat (length - 1) @(posedge reg_clk);
+        end
+        reg_reset_release();
+        repeat (release_delay > 0 ? release_delay : 0) @(posedge reg_clk);
+        host_keep_request = 1'b0;
+      end
+    join
   endtask
 
   // Load stream
@@ -879,7 +1026,10 @@ module exshaw_nlf_tb;
     write_params();
     start_run(1'b1);
     wait_for_edges(expected_total / 2);
-    hold_output(60);
+
+    // long enough to fill the FIFO and the basis pipeline, so records leave
+    // in every cycle of the reset until it takes effect
+    hold_output(200);
     ready_level = 1'b1;
     core_reset_assert();
     edges_at_reset = edges_received;
@@ -1426,8 +1576,8 @@ module exshaw_nlf_tb;
     // The core must perform a start once even when rst_n falls between its
     // acknowledge and reg_clk sampling it. The bench cannot see that instant,
     // so it times the fall of load_o_ready after a start and then sweeps the
-    // reset across it. A fall of load_o_ready within two samples of rst_n
-    // falling cannot come from the reset, so there the start had begun.
+    // reset across it. The reset clears load_o_ready from edge 3 after rst_n
+    // falls, so a fall at edge 1 or 2 means that the start had begun.
     write_params();
     load_ready_fall_cycle = -1;
     run_case();
@@ -1448,7 +1598,7 @@ module exshaw_nlf_tb;
       join
       repeat (8) @(posedge clk);
       disarm_run();
-      begun = load_ready_fall_cycle >= 0 && load_ready_fall_reset_samples <= 2;
+      begun = load_ready_fall_cycle >= 0 && load_ready_fall_reset_edges <= 2;
       if (!completed) begin
         fail("a start met by a core reset did not complete");
       end
@@ -1482,9 +1632,9 @@ module exshaw_nlf_tb;
     core_reset_in_stream(6, 2, "core reset");
 
     // The shortest legal core reset, four cycles, met by a stream of
-    // transfers. rst_n falls mid-cycle, so the reset acts from the third edge
-    // after it, and the transfer at that edge must not reach EDGES.
-    core_reset_in_stream(3, 3, "shortest core reset");
+    // transfers. The reset acts from the fourth edge after rst_n falls, and
+    // the transfer at that edge must not reach EDGES.
+    core_reset_in_stream(3, 4, "shortest core reset");
 
     // a clean run afterwards
     write_params();
@@ -1574,6 +1724,298 @@ module exshaw_nlf_tb;
 
     // a clean run afterwards
     run_case();
+  endtask
+
+  // Register-port reset while the host keeps its request up
+  task automatic test_reset_reg_held();
+    bit [31:0] value;
+    bit [31:0] box_x;
+    bit [31:0] first_value;
+    bit [31:0] second_value;
+    bit completed;
+    bit in_flight;
+    bit write;
+    int length;
+    int delay;
+    watchdog_ns = 60000.0;
+    ready_mode = READY_LIGHT;
+    prepare_case(CASE_SMALL);
+    box_x = case_register(REG_BOX_X);
+
+    // acknowledged request held across the reset, lowered in it or after it
+    for (int release_delay = -1; release_delay <= 8; release_delay++) begin
+      length = 4 + (release_delay + 1) % 3;
+      write = release_delay % 2 == 0;
+      if (write) begin
+        box_x = 32'(16'h0C35 + 16'(release_delay) * 16'h0515);
+        access_held_over_reg_reset(1'b1, REG_BOX_X, box_x, '0, length, release_delay, "");
+      end else begin
+        access_held_over_reg_reset(1'b0, REG_GRID, next_random(host_random), case_register(REG_GRID), length,
+                                   release_delay, "read held across a register-port reset");
+      end
+      second_value = 32'(16'h2468 + 16'(release_delay + 1) * 16'h0733);
+      reg_write(REG_BOX_Y, second_value);
+      expect_reg(REG_BOX_Y, second_value, $sformatf("write after a request held %0d cycles past a register-port reset",
+                                                    release_delay));
+      expect_reg(REG_CUTOFF_SQ, case_register(REG_CUTOFF_SQ),
+                 $sformatf("read after a request held %0d cycles past a register-port reset", release_delay));
+      expect_reg(REG_BOX_X, box_x, "write acknowledged before a register-port reset");
+    end
+    note("acknowledged requests held across register-port resets, lowered from 2 cycles into the reset to 8 after it");
+
+    // a request raised just before the reset and held through it is new
+    for (int trial = 0; trial < 2; trial++) begin
+      write = trial == 0;
+      host_through_reset = 1'b1;
+      fork
+        if (write) begin
+          host_post(1'b1, REG_BOX_Z, 32'h0000_5A5A, CHECK_DONE, '0, "");
+        end else begin
+          host_post(1'b0, REG_ATOMS, next_random(host_random), CHECK_VALUE, case_register(REG_ATOMS),
+                    "read held through a register-port reset");
+        end
+        begin
+          wait_for_request();
+          reg_reset_assert();
+          in_flight = !host_ack_seen;
+          repeat (4) @(posedge reg_clk);
+          reg_reset_release();
+        end
+      join
+      host_through_reset = 1'b0;
+      if (!in_flight) begin
+        fail("bench: the request was acknowledged before the register-port reset");
+      end
+      if (write) begin
+        expect_reg(REG_BOX_Z, 32'h0000_5A5A, "write held through a register-port reset");
+      end
+      expect_reg(REG_CUTOFF_SQ, case_register(REG_CUTOFF_SQ), "read after a request held through a register-port reset");
+    end
+
+    // A request in flight when the reset falls, 1 or 3 edges after it rose,
+    // is lowered at once, and the next one is raised while reg_rst_n is still
+    // low and held until its acknowledge. No acknowledge of the first may
+    // reach the second.
+    for (int trial = 0; trial < 12; trial++) begin
+      delay = (trial % 6 < 4) ? trial % 6 / 2 + 1 : 4;
+      write = trial % 2 == 0;
+      reg_read(REG_BOX_X, box_x);
+      first_value = 32'(16'h7E01 + 16'(trial) * 16'h0101);
+      second_value = 32'(16'h1C3B + 16'(trial) * 16'h0A0A);
+      fork
+        begin
+          reg_access(1'b1, REG_BOX_X, first_value, value, completed);
+          repeat (delay - 1) @(posedge reg_clk);
+          host_through_reset = 1'b1;
+          if (write) begin
+            host_post(1'b1, REG_BOX_Y, second_value, CHECK_DONE, '0, "");
+          end else begin
+            host_post(1'b0, REG_ATOMS, next_random(host_random), CHECK_VALUE, case_register(REG_ATOMS),
+                      $sformatf("read raised %0d cycles into a register-port reset", delay));
+          end
+          host_through_reset = 1'b0;
+        end
+        begin
+          wait_for_request();
+          repeat (trial < 6 ? 0 : 2) @(posedge reg_clk);
+          reg_reset_assert();
+          in_flight = !host_ack_seen;
+          repeat (5) @(posedge reg_clk);
+          reg_reset_release();
+        end
+      join
+      if (!in_flight) begin
+        fail("bench: the first request was acknowledged before the register-port reset");
+      end
+      if (host_req_time > reg_rst_n_rise_ns) begin
+        fail("bench: the second request rose after the register-port reset");
+      end
+      if (write) begin
+        expect_reg(REG_BOX_Y, second_value, $sformatf("write raised %0d cycles into a register-port reset", delay));
+      end
+      expect_reg(REG_CUTOFF_SQ, case_register(REG_CUTOFF_SQ),
+                 $sformatf("read after a request raised %0d cycles into a register-port reset", delay));
+      reg_read(REG_BOX_X, value);
+      if (value != box_x && value != first_value) begin
+        fail($sformatf("BOX_X reads 0x%08h after a write dropped by a register-port reset", value));
+      end
+    end
+    note("requests raised 1, 2 and 4 cycles into register-port resets");
+
+    // START held across the reset after its run has ended
+    for (int trial = 0; trial < 2; trial++) begin
+      delay = (trial == 0) ? 1 : 8;
+      write_params();
+      arm_run();
+      host_keep_request = 1'b1;
+      fork
+        host_post(1'b1, REG_CONTROL, 32'h1, CHECK_DONE, '0, "");
+        begin
+          wait_for_request();
+          wait_for_acknowledge();
+          run_start_cycle = host_cycle_at_req;
+          load_ready_rule = RULE_LOW;
+          wait_for_edges(expected_total);
+          while (!load_o_ready) begin
+            @(posedge clk);
+          end
+          run_done_cycle = cycle;
+          load_ready_fall_cycle = -1;
+          repeat (20) @(posedge clk);
+          reg_reset_assert();
+          repeat (4) @(posedge reg_clk);
+          reg_reset_release();
+          repeat (delay) @(posedge reg_clk);
+          host_keep_request = 1'b0;
+        end
+      join
+
+      // a START repeated after the reset would have reached the core by now
+      repeat (200) @(posedge clk);
+      if (load_ready_fall_cycle >= 0) begin
+        fail($sformatf("load_o_ready fell again after a START held %0d cycles past a register-port reset", delay));
+      end
+      expect_reg(REG_STATUS, STATUS_DONE, "STATUS after a START held across a register-port reset");
+      expect_reg(REG_ISSUED, expected_issued(), "ISSUED after a START held across a register-port reset");
+      check_run();
+    end
+  endtask
+
+  // Core reset while load beats stream in every cycle
+  task automatic test_reset_load();
+    real fall_ns;
+    real rise_ns;
+    int low_edges;
+    int stream_start;
+    int taken;
+    int target;
+    int rows;
+    int edge3_trials;
+    int trials;
+    bit [9:0] mask;
+    logic [9:0] tag;
+    watchdog_ns = 60000.0;
+    ready_mode = READY_LIGHT;
+    load_case(CASE_SMALL);
+    if (!numbers_unique()) begin
+      fail("case atom numbers are not unique");
+      return;
+    end
+    load_memories();
+    edge3_trials = 0;
+    trials = 0;
+
+    // Memory 3 drops its beats, so this sweep of phases and lengths leaves
+    // the memories as they are. The stream stops at edge 4 after rst_n
+    // rises, since LOAD_TARGET is back at 0 by then.
+    load_pause = PAUSE_RISE;
+    for (int trial = 0; trial < 12; trial++) begin
+      fall_ns = cycle_offset(trial);
+      rise_ns = cycle_offset(7 * trial + 5);
+      low_edges = 4 + trial % 5;
+      if (low_edges == 4 && rise_ns < fall_ns) begin
+        low_edges = 5;
+      end
+      reg_write(REG_LOAD_TARGET, load_target(TARGET_NONE, 0));
+      queue_junk(40);
+      load_paused = 1'b0;
+      repeat (8 + trial % 3) @(posedge clk);
+      core_reset_at(fall_ns, low_edges, rise_ns);
+      repeat (6) @(posedge clk);
+      if (!load_paused) begin
+        fail("bench: the load stream did not stop after the core reset");
+      end
+      trials++;
+      edge3_trials += reset_load_edges[2];
+      expect_reg(REG_LOAD_TARGET, 32'h0, "LOAD_TARGET after a core reset in a load stream");
+      load_flush();
+      note($sformatf("core reset at %0.3f ns into a cycle, %0d edges low, beats at edges 3 to 1: %b", fall_ns,
+                     low_edges, reset_load_edges));
+    end
+
+    // Positions, every atom retagged. The beats taken up to edge 3 must be
+    // in the banks, so the load resumes at the next atom and the run must
+    // match the model. The stream stops at edge 4 after rst_n falls, so that
+    // a port that opens early after the reset cannot hide a lost beat.
+    load_pause = PAUSE_FALL;
+    remap_numbers = 1'b1;
+    for (int trial = 0; trial < 4; trial++) begin
+      mask = 10'h2AA >> trial;
+      reg_write(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, 0));
+      stream_start = load_beats_transferred;
+      for (int index = 0; index < case_atoms; index++) begin
+        tag = case_positions[index][57:48] ^ mask;
+        queue_retag(retagged_record(index, tag), index, tag);
+      end
+      load_paused = 1'b0;
+      target = 10 + 13 * trial;
+      while (load_beats_transferred - stream_start < target) begin
+        @(posedge clk);
+      end
+      core_reset_at(cycle_offset(3 * trial + 1), 4 + trial, cycle_offset(3 * trial + 2));
+      repeat (6) @(posedge clk);
+      taken = load_beats_transferred - stream_start;
+      trials++;
+      edge3_trials += reset_load_edges[2];
+      expect_reg(REG_LOAD_TARGET, 32'h0, "LOAD_TARGET after a core reset in a positions load");
+      load_flush();
+      write_params();
+      reg_write(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, taken));
+      for (int index = taken; index < case_atoms; index++) begin
+        tag = case_positions[index][57:48] ^ mask;
+        queue_retag(retagged_record(index, tag), index, tag);
+      end
+      load_paused = 1'b0;
+      wait_load_drain();
+      note($sformatf("positions load cut by a core reset after %0d atoms, beats at edges 3 to 1: %b", taken,
+                     reset_load_edges));
+      run_case();
+    end
+
+    // Interpolation table over a table of noise. The reset falls so that
+    // the fourth beat of a row is offered at edge 3, the last edge that can
+    // take a beat, and the row that it cuts is sent again from its first beat.
+    for (int trial = 0; trial < 2; trial++) begin
+      reg_write(REG_LOAD_TARGET, load_target(TARGET_TABLE, 0));
+      queue_junk(256);
+      load_paused = 1'b0;
+      wait_load_drain();
+      reg_write(REG_LOAD_TARGET, load_target(TARGET_TABLE, 0));
+      stream_start = load_beats_transferred;
+      for (int row = 0; row < 64; row++) begin
+        for (int part = 0; part < 4; part++) begin
+          queue_beat(case_table[row][part*64 +: 64]);
+        end
+      end
+      target = (trial == 0) ? 4 * 53 + 3 : 4 * 57 + 3;
+      while (load_beats_transferred - stream_start < target) begin
+        @(posedge clk);
+      end
+      core_reset_at(cycle_offset(5 * trial + 9), 6, cycle_offset(5 * trial + 4));
+      repeat (6) @(posedge clk);
+      taken = load_beats_transferred - stream_start;
+      rows = taken / 4;
+      trials++;
+      edge3_trials += reset_load_edges[2];
+      expect_reg(REG_LOAD_TARGET, 32'h0, "LOAD_TARGET after a core reset in a table load");
+      load_flush();
+      write_params();
+      reg_write(REG_LOAD_TARGET, load_target(TARGET_TABLE, rows));
+      for (int row = rows; row < 64; row++) begin
+        for (int part = 0; part < 4; part++) begin
+          queue_beat(case_table[row][part*64 +: 64]);
+        end
+      end
+      load_paused = 1'b0;
+      wait_load_drain();
+      note($sformatf("table load cut by a core reset after %0d beats, %0d rows whole", taken, rows));
+      run_case();
+    end
+    load_pause = PAUSE_NONE;
+    if (edge3_trials == 0) begin
+      fail("bench: no core reset met a load beat at edge 3");
+    end
+    note($sformatf("%0d of %0d core resets took a load beat at edge 3", edge3_trials, trials));
   endtask
 
   // Registers, load targets and requests that meet
@@ -1822,15 +2264,17 @@ module exshaw_nlf_tb;
              test_name, seed, clk_period_ns, REG_PERIOD_NS, LANES);
     reset_both();
     case (test_name)
-      "workload":     test_workload();
-      "backpressure": test_backpressure();
-      "longstall":    test_longstall();
-      "reset_core":   test_reset_core();
-      "reset_reg":    test_reset_reg();
-      "registers":    test_registers();
-      "edges":        test_edges();
-      "refused":      test_refused();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "backpressure":   test_backpressure();
+      "longstall":      test_longstall();
+      "reset_core":     test_reset_core();
+      "reset_reg":      test_reset_reg();
+      "reset_reg_held": test_reset_reg_held();
+      "reset_load":     test_reset_load();
+      "registers":      test_registers();
+      "edges":          test_edges();
+      "refused":        test_refused();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
     finish_test();
