@@ -29,15 +29,11 @@ finish: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
 # Everything from the sources to GDS, then the sign-off command and the
-# own checks on the routed database, for release 1.0 and then for ECO 1
-# on it. A missed item that is on the pending list leaves the verdict
-# open, and any other miss stops make.
+# own checks on the routed database. A missed item that is on the pending
+# list leaves the verdict open, and any other miss stops make.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
-.PHONY: signoff_1.0
-signoff: signoff_1.0 eco1_signoff
-
-signoff_1.0: views
+signoff: views
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) checks CHECK_ODB=$(OUT)/6_final.odb CHECK_SPEF=$(OUT)/6_final.spef
 
@@ -215,7 +211,6 @@ loop_report: | $(LIBS)
 
 model_test:
 	python3 tests/test_model.py
-	python3 tests/test_netlist_diff.py
 
 # First-edge latency on the sustained workload, from the testbench and a
 # probe module that only this build compiles. Not part of CI.
@@ -238,8 +233,7 @@ trial_top:
 # Hand-off timing models against the block's own port paths, one corner a
 # session. It reads what make views wrote and depends on nothing, so it
 # never rebuilds a stage. COMPARE_LIB_SS and COMPARE_LIB_FF name other
-# models, and COMPARE_STAGE another build (make compare_views
-# COMPARE_STAGE=build/exshaw_nlf_eco1 for the ECO). Not part of CI.
+# models, and COMPARE_STAGE another build. Not part of CI.
 COMPARE_STAGE  ?= $(OUT)
 COMPARE_LIB_SS ?= $(COMPARE_STAGE)/views/$(DESIGN)_ss.lib
 COMPARE_LIB_FF ?= $(COMPARE_STAGE)/views/$(DESIGN)_ff.lib
@@ -276,167 +270,16 @@ CI_JOBS ?= 6
 .PHONY: ci_sources ci_layout
 ci:
 	$(MAKE) -j 2 -O ci_sources ci_layout
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: every step passed"
 
 ci_sources:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)
 	$(MAKE) model_test
-	$(MAKE) eco1_src
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)_eco1
 
 ci_layout:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check_floorplan check_floorplan_fails vt_share loop_report fourstate scan_shift
-
-# ECO 1: the HELD register
-#
-# The ECO reads a copy of the release 1.0 sources under the build folder
-# with the patches in eco/ applied, while rtl/ and tb/ stay as released.
-# The copy is redone only when the hash of the patches and the copied
-# files changes.
-ECO1_DIR     := $(BUILD_DIR)/exshaw_nlf_eco1
-ECO1_SRC     := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
-ECO1_COPIED  := $(sort $(shell find rtl tb models scripts -type f) design.json)
-ECO1_PATCH   := patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
-
-.PHONY: eco1_src
-eco1_src: $(ECO1_SRC)/patched.hash
-
-$(ECO1_DIR)/src_inputs.hash: FORCE
-	$(call hash_inputs,$(ECO1_PATCHES) $(ECO1_COPIED),$(ECO1_PATCHES) $(ECO1_COPIED),patch --version)
-
-# Patched in a folder of its own and moved into place only when every hunk
-# applied, so that a failed patch leaves no copy to read
-$(ECO1_SRC)/patched.hash: $(ECO1_DIR)/src_inputs.hash
-	rm -rf $(ECO1_SRC) $(ECO1_SRC).new
-	mkdir -p $(ECO1_SRC).new
-	cp -R rtl tb models scripts design.json $(ECO1_SRC).new/
-	for file in $(ECO1_PATCHES); do \
-	  $(ECO1_PATCH) -d $(ECO1_SRC).new -i $(CURDIR)/$$file || { echo "eco1_src: $$file does not apply"; exit 1; }; \
-	done
-	mv $(ECO1_SRC).new $(ECO1_SRC)
-	cp $< $@
-
-# ECO 1 stages on release 1.0's routed database
-ECO1_SYNTH_INPUTS := flow/setup.tcl flow/synth.tcl
-ECO1_DIFF_INPUTS  := eco/netlist_diff.py
-ECO1_ROUTE_INPUTS := flow/setup.tcl flow/reports.tcl eco/eco1.tcl $(SDC)
-ECO1_RTL_FILES     = $(addprefix $(ECO1_SRC)/,$(shell jq -r '.files[]' design.json))
-
-# The patched copy is remade for a testbench change too, so synthesis
-# hashes the patched RTL itself, and the difference hashes both netlists
-$(ECO1_DIR)/1_synth.hash: FORCE | $(ECO1_SRC)/patched.hash
-	$(call hash_inputs,$(ECO1_SYNTH_INPUTS) $(ECO1_RTL_FILES),THREADS=$(THREADS),yosys -V)
-
-$(ECO1_DIR)/eco1_patch.hash: FORCE | $(ECO1_DIR)/1_synth.v $(OUT)/1_synth.v
-	$(call hash_inputs,$(ECO1_DIFF_INPUTS) $(OUT)/1_synth.v $(ECO1_DIR)/1_synth.v,,python3 --version)
-
-$(ECO1_DIR)/5_route.hash: FORCE
-	$(call hash_inputs,$(ECO1_ROUTE_INPUTS),THREADS=$(THREADS),openroad -version)
-
-$(ECO1_DIR)/5_eco.hash: FORCE
-	$(call hash_inputs,$(ECO_INPUTS),THREADS=$(THREADS),openroad -version)
-
-$(ECO1_DIR)/6_final.hash: FORCE
-	$(call hash_inputs,$(FINISH_INPUTS),THREADS=$(THREADS),openroad -version)
-
-$(ECO1_DIR)/6_final_gds.hash: FORCE
-	$(call hash_inputs,$(GDS_INPUTS),,klayout -v)
-
-$(ECO1_DIR)/views.hash: FORCE
-	$(call hash_inputs,$(VIEWS_INPUTS),THREADS=$(THREADS),openroad -version)
-
-# Synthesis of the patched copy, as for release 1.0
-$(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.hash | $(LIBS)
-	@mkdir -p $(ECO1_DIR)/logs
-	STAGE_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL_FILES)" yosys -q -l $(ECO1_DIR)/logs/1_synth.log -c flow/synth.tcl
-
-# Difference against release 1.0's netlist: the patch and the patched netlist
-$(ECO1_DIR)/eco1_patch.tcl $(ECO1_DIR)/eco1_synth.v &: $(ECO1_DIR)/eco1_patch.hash | $(LIBS)
-	@mkdir -p $(ECO1_DIR)/reports
-	python3 eco/netlist_diff.py $(OUT)/1_synth.v $(ECO1_DIR)/1_synth.v --liberty $(foreach lib,$(LIBS),$(if $(findstring _LVT_SS_,$(lib)),$(lib))) \
-	  --tcl $(ECO1_DIR)/eco1_patch.tcl --netlist $(ECO1_DIR)/eco1_synth.v --report $(ECO1_DIR)/reports/eco1_difference.txt
-
-# The patch on 1.0's repaired database before fill, routed net by net,
-# then the ECO, finish and GDS stages of the flow on the ECO's folder
-$(ECO1_DIR)/5_route.odb: $(ECO1_DIR)/5_route.hash $(ECO1_DIR)/eco1_patch.tcl $(OUT)/5_eco.odb $(OUT)/6_final.odb | $(LIBS)
-	STAGE_DIR=$(ECO1_DIR) ECO_START=$(OUT)/5_eco.odb ECO_START_SPEF=$(OUT)/6_final.spef $(OPENROAD) -log $(ECO1_DIR)/logs/5_eco1.log eco/eco1.tcl
-
-$(ECO1_DIR)/5_eco.odb: $(ECO1_DIR)/5_eco.hash $(ECO1_DIR)/5_route.odb | $(LIBS)
-	STAGE_DIR=$(ECO1_DIR) $(OPENROAD) -log $(ECO1_DIR)/logs/5_eco.log flow/eco.tcl
-
-$(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/6_final.hash $(ECO1_DIR)/5_eco.odb | $(LIBS)
-	STAGE_DIR=$(ECO1_DIR) $(OPENROAD) -log $(ECO1_DIR)/logs/6_final.log flow/finish.tcl
-
-$(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/6_final_gds.hash $(ECO1_DIR)/6_final.odb
-	klayout -zz -rd def_file=$(ECO1_DIR)/6_final.def -rd gds_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
-	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(wildcard $(PLATFORM)/gds/*.gds)" -rd top=$(DESIGN) \
-	  -r flow/gds.py > $(ECO1_DIR)/logs/6_gds.log 2>&1
-
-# Hand-off views of the ECO's database, by the views scripts of release
-# 1.0. The abstract and the pin orders must equal 1.0's, and the other
-# views name the ECO's target in their first line.
-ECO1_VIEWS := $(ECO1_DIR)/views
-eco1_views: $(addprefix $(ECO1_VIEWS)/,$(VIEW_FILES) $(DESIGN).gds $(DESIGN).v $(DESIGN)_pwr.v $(DESIGN).spef) $(ECO1_DIR)/6_final.png
-
-$(ECO1_DIR)/6_final.png: $(ECO1_DIR)/6_final.odb flow/image.tcl
-	STAGE_DIR=$(ECO1_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(ECO1_DIR)/logs/6_final_png.log flow/image.tcl
-
-$(ECO1_VIEWS)/$(DESIGN).gds: $(ECO1_DIR)/6_final.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(ECO1_VIEWS)/$(DESIGN).v: $(ECO1_DIR)/6_final.odb
-	@mkdir -p $(dir $@)
-	cp $(ECO1_DIR)/6_final.v $@
-
-$(ECO1_VIEWS)/$(DESIGN).spef: $(ECO1_DIR)/6_final.odb
-	@mkdir -p $(dir $@)
-	{ echo "// Extracted by make eco1 with the platform's rcx_patterns.rules, the one RC set for the SS, TT and FF corners"; \
-	  cat $(ECO1_DIR)/6_final.spef; } > $@
-
-$(ECO1_VIEWS)/$(DESIGN)_ss.lib: $(ECO1_DIR)/views.hash $(ECO1_DIR)/6_final.odb | $(LIBS)
-	STAGE_DIR=$(ECO1_DIR) CORNER=SS $(OPENROAD) -log $(ECO1_DIR)/logs/views_ss.log flow/views.tcl
-	sed -i '1s/make views/make eco1_views/' $@
-
-$(ECO1_VIEWS)/$(DESIGN)_ff.lib: $(ECO1_DIR)/views.hash $(ECO1_DIR)/6_final.odb | $(LIBS)
-	STAGE_DIR=$(ECO1_DIR) CORNER=FF $(OPENROAD) -log $(ECO1_DIR)/logs/views_ff.log flow/views.tcl
-	sed -i '1s/make views/make eco1_views/' $@
-
-$(ECO1_VIEWS)/$(DESIGN)_%.sdc $(ECO1_DIR)/reports/views_budgets_%.txt: $(ECO1_DIR)/views.hash $(ECO1_DIR)/6_final.odb | $(LIBS)
-	STAGE_DIR=$(ECO1_DIR) MODE=$* $(OPENROAD) -log $(ECO1_DIR)/logs/views_$*.log flow/views_sdc.tcl
-	sed -i '1s/make views/make eco1_views/' $(ECO1_VIEWS)/$(DESIGN)_$*.sdc
-
-$(ECO1_VIEWS)/$(DESIGN)_budgets.txt: $(ECO1_DIR)/reports/views_budgets_func.txt $(ECO1_DIR)/reports/views_budgets_shift.txt
-	{ echo "# Generated by make eco1_views from constraints/exshaw_nlf.sdc on the ECO's 6_final.odb and 6_final.spef"; \
-	  echo "# Port budgets of $(DESIGN) that the level above must meet, in ps. An input delay is the"; \
-	  echo "# time from the clock edge at the mean register arrival to the data at the pin, and an"; \
-	  echo "# output delay the time from the pin to that clock edge. The mean arrival counts from the"; \
-	  echo "# clock pin."; \
-	  cat $^; } > $@
-
-$(ECO1_VIEWS)/$(DESIGN).lef $(ECO1_VIEWS)/$(DESIGN)_pwr.v $(addprefix $(ECO1_VIEWS)/$(DESIGN)_pins_,$(addsuffix .txt,$(VIEW_SIDES))) &: \
-  $(ECO1_DIR)/views.hash $(ECO1_DIR)/6_final.odb | $(LIBS)
-	STAGE_DIR=$(ECO1_DIR) $(OPENROAD) -log $(ECO1_DIR)/logs/views_abstract.log flow/abstract.tcl
-
-# The ECO from release 1.0's routed database through its sign-off, and
-# the own checks on the ECO's database. The four-state run reads the
-# patched copy, with the test cases of the project.
-.PHONY: eco1 eco1_views eco1_signoff eco1_checks
-ECO1_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)_eco1
-eco1: eco1_views
-
-eco1_signoff: eco1
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	$(MAKE) eco1_checks
-
-eco1_checks: | $(LIBS)
-	$(MAKE) check_floorplan scan_shift vt_share loop_report CHECK_ODB=$(ECO1_DIR)/6_final.odb CHECK_SPEF=$(ECO1_DIR)/6_final.spef \
-	  CHECKS_OUT=$(BUILD_DIR)/checks_eco1
-	ln -sfn $(CURDIR)/tests $(ECO1_SRC)/tests
-	cd $(ECO1_SRC) && CHECK_OUT=$(CURDIR)/$(BUILD_DIR)/checks_eco1/fourstate tclsh scripts/fourstate.tcl
 
 clean:
 	rm -rf $(OUT)

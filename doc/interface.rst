@@ -51,9 +51,11 @@ cycle. On the edge port the block follows the sender's rule, and the engine
 may hold edge_i_ready low for any time. Edges leave in the order of the
 specification, at most one a cycle.
 
-The load port is ready exactly when no run is active and the core is out of
-reset. Every beat transferred is written, and the run that follows reads the
-memories only after the last beat transferred before it has been written.
+The load port is ready when no run is active and the core is out of reset.
+It falls one edge before a core reset takes effect (see Resets). Every beat
+transferred is written, except the beats of an interpolation-table row that
+a core reset leaves incomplete, and the run that follows reads the memories
+only after the last beat transferred before it has been written.
 
 Register port
 -------------
@@ -68,14 +70,12 @@ An access is a 4-phase handshake on reg_clk:
 4. The block lowers reg_o_ack. The host raises the next request only after it
    has seen reg_o_ack low.
 
-An access takes about 6 reg_clk cycles from request to acknowledge, since the
-request and the acknowledge each cross a two-flop synchronizer.
+An access takes about 6 reg_clk cycles at the rated clocks from request to
+acknowledge, since the request and the acknowledge each cross a two-flop
+synchronizer.
 
 Registers
 ---------
-
-The map below is that of release 1.1. Release 1.0 has no HELD, so there
-0x0E reads 0 and ignores writes like any unlisted address.
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes,
 and bits outside the listed fields read 0.
@@ -106,9 +106,6 @@ Address  Name         Type  Reset         Fields
                                           last, both included
 0x0D     EDGES        RO    0             Edges transferred in the last or current
                                           run
-0x0E     HELD         RO    0             Cycles of the last or current run in
-                                          which edge_o_valid was 1 and
-                                          edge_i_ready 0
 =======  ===========  ====  ============  ==========================================
 
 Refusal causes in STATUS, one bit each, all that apply are set:
@@ -127,28 +124,17 @@ Bit  Cause
 Because SEG_SHIFT is at most 22, a CUTOFF_SQ of 2^28 or more always sets
 bit 12 as well as bit 11.
 
-A start that passes the checks clears DONE, REFUSED, the causes and the four
-counters, and sets BUSY. A refused start sets REFUSED and its causes, clears
-DONE and starts nothing. When the run ends, BUSY falls and DONE rises. ISSUED
+A start that passes the checks clears DONE, REFUSED, the causes and the three
+counters, and sets BUSY. A refused start sets REFUSED, replaces the causes
+with its own, clears DONE and starts nothing. When the run ends, BUSY falls and DONE rises. ISSUED
 counts the groups with at least one unmasked lane, not the masked center
 reads. During a run ACTIVE reads the cycles from the first issued group to
 the latest one, and it stays 0 in a run that issues no group. The sustained-workload figure is issue_pct = 100 x ISSUED / ACTIVE.
 
-HELD counts the cycles in which the engine holds a record back. Every rising
-edge of clk at which edge_o_valid is 1 and edge_i_ready is 0 adds one, so a
-record that waits five cycles before the engine takes it adds 5 to HELD and 1
-to EDGES. A run that ends with HELD at 0 was never back-pressured at the
-output, which is the condition of the sustained-workload figure. HELD stops
-at 0xFFFFFFFF (2^32 - 1 held cycles, about 4.04 s at 1.0625 GHz) and stays
-there until a passing start or a core reset clears it.
-
 A read takes a register's value at the clk edge at which the core performs
-the access. EDGES and HELD see the port through two registers before their
-counter, so a read at edge n counts the port edges up to n - 3, and it lags
-the port by exactly three clk cycles. Because the access is performed after
-reg_i_req rises and before reg_o_ack rises, a read of HELD returns at least
-the held cycles before the rise of reg_i_req and at most those before the
-rise of reg_o_ack.
+the access. EDGES sees the port through two registers before its counter,
+so a read at edge n counts the transfers up to edge n - 3, and it lags the
+port by exactly three clk cycles.
 
 Loading the memories
 --------------------
@@ -172,7 +158,8 @@ Memory  Target               Address      Beat
 ======  ===================  ===========  ==========================================
 
 For the interpolation table the address advances after each fourth beat, and
-writing LOAD_TARGET starts a new row at its first beat.
+writing LOAD_TARGET starts a new row at its first beat. A start leaves a
+partly loaded row as it is, and the beats after the run complete it.
 
 Requests that meet
 ------------------
@@ -182,13 +169,13 @@ Case                                           Outcome
 =============================================  =====================================
 Parameter write (0x03 to 0x0A) during a run     Ignored, acknowledged as usual
 Register read during a run                     Returns the value at the access,
-                                               EDGES and HELD with their lag;
-                                               counters count on
+                                               EDGES with its lag; counters count
+                                               on
 Core reset at the edge a counter moves         The reset wins and the counter reads 0
-Passing start at the edge HELD or EDGES moves  Not possible: a start is taken only
+Passing start at the edge EDGES moves         Not possible: a start is taken only
                                                while no run is active, and BUSY falls
                                                no earlier than the last count of a run
-Held cycle or transfer at the end of a run     Counted by the edge at which DONE
+Transfer at the end of a run                   Counted by the edge at which DONE
                                                rises, so a read after one that shows
                                                DONE returns the final count
 Start during a run                             Ignored; BUSY stays 1
@@ -202,40 +189,69 @@ cycle                                          address; the written value then h
 Resets
 ------
 
-Each reset pin must be held low for at least 4 cycles of its own clock, with
-that clock running. Both edges are synchronized inside the block, so a reset
-takes effect two to three cycles after the pin falls and ends two to three
-cycles after it rises. At the core's ports this means that edge_o_valid and
-load_o_ready are 0 from the fourth rising edge of clk after rst_n falls until
-at least the second after it rises, and that load_o_ready is 1 again by the
-fourth edge after it rises when no run is active. The SRAM contents are kept
-through either reset.
+rst_n must be held low for at least 4 clk cycles, and reg_rst_n for at least
+4 cycles of each clock, with the clocks running. reg_rst_n needs the clk
+cycles because it also resets the core's half of the register handshake,
+through a synchronizer on clk. Both edges of each reset are synchronized
+inside the block, and the SRAM contents are kept through either reset.
+
+The edges below are counted from the first rising edge of the pin's clock
+after the pin changes, which is edge 1. A change too close to edge 1 to meet
+the synchronizer's setup time may be seen one edge later, which moves every
+figure by one.
+
+==========================  ==============================================
+Core reset (clk edges)      At the ports
+==========================  ==============================================
+rst_n falls, edge 3         load_o_ready is 0 in the value that edge 3 sets,
+                            so edge 3 is the last at which a beat can be
+                            transferred
+rst_n falls, edge 4         The logic is reset. edge_o_valid is 0 in the
+                            value that edge 4 sets
+rst_n rises, edges 1 to 3   The logic is still held in reset, and both
+                            ports are 0 in the values these edges set
+rst_n rises, edge 4         load_o_ready is 1 in the value that edge 4
+                            sets when no run is active
+==========================  ==============================================
+
+A register-port reset acts on the reg_clk half of the port from edge 3
+after reg_rst_n falls to edge 2 after it rises. reg_o_ack is 0 in the value
+that edge 3 after the fall sets, and a request can be taken again at edge 3
+after the rise. The reset reaches the core's half of the handshake two to
+three clk cycles after it acts.
 
 Core reset (rst_n alone):
 
 - any run stops, edge_o_valid and load_o_ready fall and stay low until the
   reset ends, and records in flight are lost;
 - parameters, LOAD_TARGET, status and counters return to their reset values;
-- a load beat transferred just before the reset may be lost, so the host
-  reloads whatever it was writing;
+- every beat transferred up to edge 3 is written, during the reset if need
+  be, except those of an interpolation-table row left incomplete, so the
+  host resumes a load by writing LOAD_TARGET;
 - a register access that the core has already acknowledged completes
   normally; one that it has not begun waits, without acknowledge, until the
   core is out of reset, and is then performed once. An access that the core
   has performed but not yet acknowledged is not performed again. A read that
-  completes
-  this way returns the value from before the reset, and a write is cleared
-  with the other registers.
+  completes this way returns the value from before the reset, and a write is
+  cleared with the other registers.
 
 Register-port reset (reg_rst_n alone):
 
 - reg_o_ack falls and the request in progress is dropped;
 - a write that the core performed before the reset stays done, and one it had
   not begun is never performed;
-- the core can still perform a request that was up when reg_rst_n fell, once,
-  until the reset reaches its half of the handshake (two to three reg_clk
-  cycles and then two to three clk cycles after the pin falls). Such an access
-  can complete without reg_o_ack, so the host reads the register back when
-  the outcome matters;
+- the core can still perform a request that was up when reg_rst_n fell,
+  once, until the reset reaches its half of the handshake. Such an access can
+  complete without reg_o_ack, so the host reads the register back when the
+  outcome matters. A dropped START is the exception: a run that it began may
+  already be over, and with the memories and parameters unchanged no
+  register tells it from the last run, so the host learns it from the edges
+  that the engine received;
+- a request that is still up when the reset ends is taken as a new request
+  if it had not been acknowledged, and ignored until it falls if it had;
+- a request raised while reg_rst_n is low, also just after the host lowered
+  a dropped request, waits for the end of the reset and is then performed
+  once;
 - the core finishes its half of the handshake and returns to idle, and the
   core's registers, runs and the load and edge ports go on unchanged.
 

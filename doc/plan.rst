@@ -113,7 +113,8 @@ The host must keep these rules, which the block does not check:
 - atom k lies in cell floor(x NX / BOX_X), floor(y NY / BOX_Y),
   floor(z NZ / BOX_Z), with coordinates inside the box (0 <= x < BOX_X);
 - atoms are stored in cell order, and the cells' ranges are contiguous: each
-  non-empty cell starts where the previous non-empty cell ends, because the
+  non-empty cell starts where the previous non-empty cell ends (the first may
+  start at any atom), because the
   walker reads the next center at i + 1 (the start of an empty cell is not
   read, nor are cell-table rows beyond the grid);
 - each cell side (box length / cells on that axis) is at least r_c;
@@ -185,7 +186,10 @@ issued groups.
 The walker keeps the 14 (start, count) pairs of the current home cell in
 registers. A second register set is filled from the cell table for the next
 non-empty home cell while the current one runs. This prefetch is not frozen
-by the stall. It fills the idle set and waits.
+by the stall. It fills the idle set and waits. The walker takes the next
+home cell's set no sooner than 17 cycles after the current one, plus 2 for
+each empty cell between them, so a home cell whose groups and masked read
+take fewer cycles costs the difference.
 
 The first-edge flag of an edge is 1 on the first edge of each center, and 0
 on the others. A center with no survivor has no edge.
@@ -326,7 +330,11 @@ Each domain has its own reset pin: ``rst_n`` for clk and ``reg_rst_n`` for
 reg_clk. Functional flops use synchronous resets, because the ASAP7 scan flops
 have none, and datapath registers have no reset. Both edges of each reset are
 synchronized by ``nlf_reset_sync``, a plain two-flop synchronizer, so that
-every flop sees assertion and release timed to its own clock. The core's half
+every flop sees assertion and release timed to its own clock. The core reset
+passes one more flop after the synchronizer, and load_o_ready is cleared
+from the synchronizer's own output, so that the port stops taking beats one
+edge before the logic behind it enters reset. The load beat and its write
+enables have no reset, so a beat taken at that last edge is still written. The core's half
 of the register handshake is reset by reg_rst_n after it has been
 synchronized to reg_clk and then to clk, not by rst_n, so that a core reset
 neither drops nor repeats an acknowledged access. What each reset does at the
@@ -561,25 +569,6 @@ of the narrowed registers in Icarus, so they are written with constant
 indices and generate loops since commit a70eca9. The function is the same,
 but the mapped logic came out at 51,806 cells, with the same 7,808 flops.
 
-The RTL is frozen at commit a70eca9, the last change to ``rtl/``. A later
+The RTL is frozen at commit a62534a, the last change to ``rtl/``. A later
 RTL change needs a reason from a report, a review or a failing test, and is
 recorded with that reason.
-
-Release 1.1 adds one read-only register, HELD at 0x0E, as ECO 1 on the
-routed database of release 1.0. The reason is the sustained-workload
-figure, which holds only while the engine never back-pressures the edge
-port. The host reads ISSUED and ACTIVE, but it cannot tell from them
-whether a slow run came from the walker or from an engine that held
-edge_i_ready low. HELD counts the held cycles of the run.
-
-``rtl/`` stays as frozen, and the RTL change is a patch that
-``make eco1_src`` applies to a copy of the sources in the build folder. In ``nlf_regs``, ``edge_valid_q`` takes edge_o_valid, and
-``held_q`` is set when ``edge_valid_q`` is 1 and ``edge_sent``, the
-transfer flag of ``nlf_edge_out``, is 0. ``held_count`` counts ``held_q``
-as ``edge_count`` counts ``edge_sent_q``, so HELD follows the port with the
-same delay as EDGES. Both inputs of ``held_q`` are registers, so
-edge_i_ready gets no new load on its short path to the output register's
-enables. The 1.0 read multiplexer stays a net of its own (``base_rdata``, kept
-through synthesis) and HELD is ORed in behind it, since 0x0E read 0 in
-1.0. Synthesis would otherwise rebuild the whole 32-bit multiplexer, and
-the ECO would leave about 160 of 1.0's gates without a load.
