@@ -66,7 +66,8 @@
       "+test=registers",
       "+test=edges",
       "+test=edges +ready=random +seed=2",
-      "+test=refused"
+      "+test=refused",
+      "+test=scan_bypass"
     ]
   },
   "spec": "doc/plan.rst",

@@ -340,8 +340,9 @@ synchronized to reg_clk and then to clk, not by rst_n, so that a core reset
 neither drops nor repeats an acknowledged access. What each reset does at the
 ports is in the interface specification.
 
-Scan is full. Every functional flop except the synchronizers is a scan flop,
-with chains kept within one clock domain. Clock gates are ICG cells with
+Scan is full. Every functional flop except those of the synchronizers, the
+core reset's third flop among them, is a scan flop, with chains kept within
+one clock domain. Clock gates are ICG cells with
 their test enable on scan_en. scan_mode bypasses the reset synchronizers, so
 the reset pins control the logic directly and shift cannot reset it.
 

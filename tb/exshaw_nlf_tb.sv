@@ -388,6 +388,7 @@ module exshaw_nlf_tb;
   // valid/ready ports and drives edge_i_ready and the load beats.
   always @(posedge clk) begin : core_agent
     logic core_level;
+    logic scan_level;
     bit edge_transfer;
     bit load_transfer;
     bit ready_quiet;
@@ -396,6 +397,7 @@ module exshaw_nlf_tb;
     bit load_barred;
     load_beat_t beat;
     core_level = rst_n;
+    scan_level = scan_mode;
     #(clk_sample_ns);
     cycle++;
 
@@ -412,6 +414,15 @@ module exshaw_nlf_tb;
     core_quiet = (!core_level && core_low_edges >= 4) || (core_level && core_high_edges <= 3);
     core_suspended = !core_level || core_high_edges <= 3;
     load_barred = (!core_level && core_low_edges >= 4) || (core_level && core_high_edges <= 4);
+
+    // scan_mode bypasses the synchronizers, so rst_n acts at edge 1 of either change
+    if (scan_level) begin
+      ready_quiet = !core_level;
+      core_quiet = !core_level;
+      core_suspended = !core_level;
+      load_barred = (!core_level && core_low_edges >= 2) || (core_level && core_high_edges == 1);
+    end
+
     if (core_quiet) begin
       core_reset_acted = 1'b1;
     end
@@ -529,14 +540,23 @@ module exshaw_nlf_tb;
 
   always @(posedge reg_clk) begin : register_monitor
     logic reg_level;
+    logic reg_scan_level;
     bit reg_quiet;
     bit reg_suspended;
     bit ack_rise;
     reg_level = reg_rst_n;
+    reg_scan_level = scan_mode;
     #(REG_SAMPLE_NS);
     track_reset(reg_level, reg_low_edges, reg_high_edges);
     reg_quiet = (!reg_level && reg_low_edges >= 4) || (reg_level && reg_high_edges <= 2);
     reg_suspended = !reg_level || reg_high_edges <= 2;
+
+    // scan_mode bypasses the synchronizer, so reg_rst_n acts at edge 1 of either change
+    if (reg_scan_level) begin
+      reg_quiet = !reg_level;
+      reg_suspended = !reg_level;
+    end
+
     ack_rise = !reg_prev_ack && reg_o_ack;
     if (reg_quiet && reg_o_ack) begin
       fail("reg_o_ack is 1 during a register-port reset");
@@ -846,6 +866,14 @@ module exshaw_nlf_tb;
     join
     repeat (4) @(posedge reg_clk);
     load_ready_rule = RULE_HIGH;
+  endtask
+
+  // Changed only with both resets high and settled, so that neither reset
+  // output moves when the bypass switches
+  task automatic set_scan_mode(input bit level);
+    @(posedge clk);
+    #(clk_reset_ns);
+    scan_mode = level;
   endtask
 
   task automatic wait_for_request();
@@ -2249,6 +2277,104 @@ module exshaw_nlf_tb;
     load_and_run(CASE_SMALL);
   endtask
 
+  // Load and edge port levels in the values set by the next clk edge
+  task automatic expect_core_ports(input bit load_ready, input bit edge_valid, input string what);
+    @(posedge clk);
+    #(clk_sample_ns);
+    if (load_o_ready !== load_ready) begin
+      fail($sformatf("load_o_ready is %b %s", load_o_ready, what));
+    end
+    if (edge_o_valid !== edge_valid) begin
+      fail($sformatf("edge_o_valid is %b %s", edge_o_valid, what));
+    end
+  endtask
+
+  // Resets in scan mode, scan_en held at 0
+  task automatic test_scan_bypass();
+    int waited;
+    int beats_before;
+    watchdog_ns = 30000.0;
+    ready_mode = READY_HOST;
+    ready_level = 1'b0;
+    prepare_case(CASE_SMALL);
+
+    // a run with its first record held at the edge port
+    start_run(1'b1);
+    waited = 0;
+    while (!edge_o_valid) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("bench: no record reached the edge port");
+        finish_test();
+      end
+    end
+    set_scan_mode(1'b1);
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+      expect_core_ports(1'b0, 1'b1, $sformatf("at clk edge %0d after scan_mode rose in a run", edge_number));
+    end
+
+    // core resets, the first in the run and the second with both ports idle
+    for (int trial = 0; trial < 2; trial++) begin
+      expect_core_ports(trial == 1, trial == 0, "before a core reset in scan mode");
+      core_reset_assert();
+      for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+        expect_core_ports(1'b0, 1'b0, $sformatf("at clk edge %0d after rst_n fell in scan mode", edge_number));
+      end
+
+      // A beat offered across the release must go at edge 2, since
+      // load_o_ready rises at edge 1. It rewrites atom 0 with its own record.
+      queue_beat(case_positions[0]);
+      beats_before = load_beats_transferred;
+      load_ready_rule = RULE_HIGH;
+      core_reset_release();
+      expect_core_ports(1'b1, 1'b0, "at clk edge 1 after rst_n rose in scan mode");
+      @(posedge clk);
+      #(2.0 * clk_sample_ns);
+      if (load_beats_transferred != beats_before + 1) begin
+        fail("the load beat offered at the end of a core reset in scan mode was not taken at edge 2");
+        finish_test();
+      end
+      expect_reg(REG_STATUS, 32'h0, "STATUS after a core reset in scan mode");
+      expect_reg(REG_EDGES, 32'h0, "EDGES after a core reset in scan mode");
+    end
+
+    // register-port reset with a read acknowledged and held
+    host_keep_request = 1'b1;
+    fork
+      host_post(1'b0, REG_ID, next_random(host_random), CHECK_VALUE, ID_VALUE,
+                "ID read held over a register-port reset in scan mode");
+      begin
+        wait_for_request();
+        wait_for_acknowledge();
+        reg_reset_assert();
+        if (!reg_o_ack) begin
+          fail("bench: reg_o_ack is 0 before the register-port reset");
+        end
+        @(posedge reg_clk);
+        #(REG_SAMPLE_NS);
+        if (reg_o_ack) begin
+          fail("reg_o_ack is 1 at reg_clk edge 1 after reg_rst_n fell in scan mode");
+        end
+        host_keep_request = 1'b0;
+        repeat (3) @(posedge reg_clk);
+        reg_reset_release();
+      end
+    join
+    access_after_reg_reset();
+    expect_reg(REG_LOAD_TARGET, load_target(TARGET_POSITIONS, 1), "LOAD_TARGET after a beat in scan mode");
+
+    // functional mode after a reset of both domains
+    set_scan_mode(1'b0);
+    core_reset_assert();
+    reg_reset_assert();
+    reset_both();
+    access_after_reg_reset();
+    ready_mode = READY_LIGHT;
+    write_params();
+    run_case();
+  endtask
+
   // Test selection
   initial begin : main
     int seed;
@@ -2274,6 +2400,7 @@ module exshaw_nlf_tb;
       "registers":      test_registers();
       "edges":          test_edges();
       "refused":        test_refused();
+      "scan_bypass":    test_scan_bypass();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
