@@ -395,6 +395,7 @@ module exshaw_nlf_tb;
     bit core_quiet;
     bit core_suspended;
     bit load_barred;
+    bit judge_transfers;
     load_beat_t beat;
     core_level = rst_n;
     scan_level = scan_mode;
@@ -423,13 +424,16 @@ module exshaw_nlf_tb;
       load_barred = (!core_level && core_low_edges >= 2) || (core_level && core_high_edges == 1);
     end
 
+    // A transfer at this edge was offered in the values that the edge before
+    // set, so it is judged only if the first reset had acted by then.
+    judge_transfers = core_reset_acted;
     if (core_quiet) begin
       core_reset_acted = 1'b1;
     end
 
     // edge port. Until the first reset has reached the ports, edge_o_valid
     // holds whatever the flops powered up with, so nothing is judged there.
-    if (edge_transfer && core_reset_acted) begin
+    if (edge_transfer && judge_transfers) begin
       collect_edge(prev_edge_data);
     end
     if (!core_suspended && !prev_core_suspended && prev_edge_valid && !prev_edge_ready) begin
@@ -458,7 +462,7 @@ module exshaw_nlf_tb;
     if (load_transfer && !core_level && core_low_edges <= 3) begin
       reset_load_edges[core_low_edges - 1] = 1'b1;
     end
-    if (load_transfer && load_barred && core_reset_acted) begin
+    if (load_transfer && load_barred && judge_transfers) begin
       fail($sformatf("load beat transferred at edge %0d after rst_n %s", core_level ? core_high_edges : core_low_edges,
                      core_level ? "rose" : "fell"));
     end
