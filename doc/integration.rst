@@ -9,70 +9,55 @@ the north edge, and the scan ports sit on the south edge. The function,
 number formats and edge record are in the Exshaw-NLF specification, and the
 ports, registers and protocols in the Exshaw-NLF interface specification.
 
-Every figure below names the run that made it. The block to integrate is
-run r11 (RTL of a70eca9). Run r10 (flow of commit 632bc3b) was the first
-build on the outline fixed at RTL freeze, and its sign-off found one hold
-miss in shift mode. Run r11 took r10's routed database and ran the ECO stage
-and every stage after it again, with the flow of commit c9d4147. Its ECO
-moved the capturing flop of that path (``u_walker.box_x_negated[1]_reg``)
-to RVT and its clock leaf buffer (``clkbuf_leaf_25_clk_regs``) to SLVT and
-kept every wire. The figures of the outline, pins, straps, keep-out and
-trial top level therefore come from run r10, whose placement and routing
-r11 keeps. The other figures are r11's. Run r12 later built release 1.0
-again from an empty build folder in one make call, and every recorded
-figure and every committed view came out equal to r11's.
+The block to integrate is release 1.0.1, run r19, built from an empty build
+folder with the RTL of commit a62534a and the flow of release 1.0. Every
+figure below names the run that made it.
 
-The sign-off run of r11, at commit 9f22d51, ended with this line:
+For the top level, release 1.0.1 changes two reset behaviors at the ports
+and the views of a new layout. An acknowledged request that is still up
+after a register-port reset is not taken a second time, and ``reg_o_ack``
+rises only for the request whose pins the core read. A core reset acts one
+clk edge later than in release 1.0, at edge 4 after ``rst_n`` falls, and
+``load_o_ready`` falls one edge ahead of it, so every beat transferred up
+to edge 3 is written. The Exshaw-NLF interface specification gives both
+exactly, in section Resets. The layout is new, so the abstract's
+obstructions on M5 to M7 and on the implant layers and the figures of the
+Liberty models have moved. The pins, their order, the outline, the M9
+straps and the keep-out are as they were in release 1.0, and they were read
+again on run r19.
+
+The release run of the sign-off command on r19, at commit 6ca26e1, ended
+with this line:
 
 .. code-block:: text
 
-   SIGNOFF PASS exshaw_nlf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS exshaw_nlf: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Setup and hold were met in func and shift mode at every corner. The
-project's own checks, which make runs after the sign-off command, passed as
-well. The floorplan check passed 37 of 37 items, scan shift passed on all
-eight chains, the four-state simulation passed, SLVT cells are 0.2% of the
-total, and the stall loop has +268.3 ps of slack. The SRAM views are typical
-only, so every figure that rests on them is an estimate and is marked as
-such.
-
-Release 1.1
------------
-
-Release 1.1 adds one read-only register, HELD at 0x0E, which counts the
-cycles of a run in which ``edge_o_valid`` is high and ``edge_i_ready`` low.
-The Exshaw-NLF interface specification gives its exact behavior, including
-its saturation at 0xFFFFFFFF and the three clk cycles by which a read lags
-the port. In release 1.0 the address reads 0. The block identifier
-(0x4E4C4601) is the same in both releases, so software cannot tell them
-apart by the ID register.
-
-Release 1.1 is made as ECO 1 on the routed database of release 1.0, so
-for the top level it is meant to change only the register map, the length
-of one scan chain (34 more flops) and a few timing figures. The ECO adds
-its cells in free sites and moves no cell of release 1.0, so the outline,
-pins, straps and keep-out stay as below. Release 1.1 is not released yet.
-The views of the last try of the ECO are in ``views/eco1``, but their LEF
-is not equal to release 1.0's (its obstructions on M5 to M7 changed), so
-they must not be used at the top level. Until release 1.1 is released,
-every figure in these notes is release 1.0's.
+project's own checks passed on the routed database of r19. The floorplan
+check passed 37 of 37 items, scan shift passed on all eight chains, the
+four-state simulation passed, SLVT cells are 0.2% of the total, and the
+stall loop has +314.4 ps of slack. The SRAM views are typical only, so
+every figure that rests on them is an estimate and is marked as such. The
+stall loop's slack is an estimate too, because its worst path ends at an
+address pin of a position bank.
 
 Outline and placement
 ---------------------
 
 The outline is a rectangle of 181.494 x 129.600 um with its origin at the
-south-west corner, fixed at RTL freeze. Run r10 was built on it, and the
+south-west corner, fixed at RTL freeze. Run r19 was built on it, and the
 table gives its figures.
 
 =======================  ===================================  ====
 Figure                   Value                                Run
 =======================  ===================================  ====
-Outline                  181.494 x 129.600 um                 r10
-Core                     1.080 to 180.414 um by 1.080 to      r10
+Outline                  181.494 x 129.600 um                 r19
+Core                     1.080 to 180.414 um by 1.080 to      r19
                          128.520 um
-Area                     23,521.6 um^2                        r10
-Placed cells             54,600 and six SRAM macros           r10
-Utilization              55.1%                                r10
+Area                     23,521.6 um^2                        r19
+Placed cells             54,392 and six SRAM macros           r19
+Utilization              55.1%                                r19
 =======================  ===================================  ====
 
 Every instance should be placed in R0. MY would put the load port on the
@@ -95,7 +80,7 @@ pin on a track of a top level that uses the same offsets. For example:
 
 ``make trial_top`` builds a trial top level of 480 x 320 um in OpenROAD
 with four instances of the abstract that ``make views`` writes, and places
-them with these lines. With the abstract of run r10 every instance was
+them with these lines. With the abstract of run r19 every instance was
 placed as written, in R0 and inside the die, with 48.906 um between the
 columns and 24.000 um between the rows. None of the 410 signal pins of any
 instance was off a track of its layer. Note that ``place_macro`` without
@@ -111,7 +96,7 @@ committed pin-order files, and alternate between two layers starting with
 the lower one. Every pin shape reaches 0.240 um into the outline from the
 edge. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7.
 
-.. list-table:: Pins by edge (run r10)
+.. list-table:: Pins by edge (run r19)
    :header-rows: 1
 
    * - Edge
@@ -151,11 +136,10 @@ edge. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7.
      - |pins_south|
 
 The pitch is the span that the pin script gives the edge divided by its pin
-count. Each pin is centered on the nearest track of its layer, so the distance between
-neighbors varies within the range in parentheses. On one layer the pins are
-twice the pitch apart. The spans, layers and spacings were measured on the
-abstract of run r10. They are the same as in run r07, which was built on
-the same outline.
+count. Each pin is centered on the nearest track of its layer, so the
+distance between neighbors varies within the range in parentheses. On one
+layer the pins are twice the pitch apart. The spans, layers, spacings and
+the centers below were measured on the abstract of run r19.
 
 The order files list one port bit a line. On the west and east edges the
 order runs from south to north, and on the north and south edges from west
@@ -168,7 +152,7 @@ in the same order, so that the wires between them run straight. The flow
 places the pins from these files, and the floorplan check fails on any other
 order.
 
-A few pins that the top level routes on its own:
+A few pins that the top level routes on its own (run r19):
 
 ===========  =====  =====  =================
 Port         Edge   Layer  Center (um)
@@ -185,7 +169,7 @@ Power
 -----
 
 The block's supply pins are its M9 straps, which run north to south over
-the whole core. In run r10 a VSS strap and a VDD strap form a pair every
+the whole core. In run r19 a VSS strap and a VDD strap form a pair every
 10.8 um, 16 pairs in all, and the last VSS strap (x 178.980 to 179.580 um)
 has no VDD partner. No signal of the block goes above M7, and the block has
 no M8 straps. Its only M8 shapes are the via landings under the M9 straps.
@@ -211,7 +195,7 @@ top level's share. For example, with OpenROAD's grid generator:
    define_pdn_grid -name nlf -macro -cells exshaw_nlf -voltage_domains CORE
    add_pdn_connect -grid nlf -layers {M9 Pad}
 
-On the trial top level above, with the abstract of run r10 (16 VDD and 17
+On the trial top level above, with the abstract of run r19 (16 VDD and 17
 VSS straps), these lines put V9 via arrays on every strap of both nets of
 every instance. The trial adds a core grid ``top`` that holds only the Pad
 straps, and ``make trial_top`` fails if any M9 strap is left without a via.
@@ -220,7 +204,7 @@ crosses. The Pad straps repeat every 20 um from the die's origin, so a VDD
 strap crosses six of them on either row of instances, and a VSS strap
 seven on the lower row and six on the upper one.
 
-.. list-table:: V9 via arrays on the trial top level (run r10)
+.. list-table:: V9 via arrays on the trial top level (run r19)
    :header-rows: 1
 
    * - Instance
@@ -261,23 +245,23 @@ rail with most of it to spare. In a hierarchy the drops add, so the chip's
 grid down to the M9 straps may use only what the chip's budget leaves after
 the block's share.
 
-.. list-table:: Power and IR drop of one instance (run r11, estimates)
+.. list-table:: Power and IR drop of one instance (run r19, estimates)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the sustained workload, TT
-     - 42.51 mW, of which 26.62 mW in the SRAMs
+     - 42.67 mW, of which 26.63 mW in the SRAMs
    * - IR drop, VDD
-     - 0.60% (4.21 mV of 0.70 V), worst at (66.474, 115.830) um
+     - 0.62% (4.36 mV of 0.70 V), worst at (67.203, 104.490) um
    * - IR drop, VSS
-     - 0.63% (4.40 mV), worst at (66.474, 115.560) um
+     - 0.94% (6.58 mV), worst at (66.366, 111.240) um
    * - Limit per rail
      - 3%
 
 The SRAM power is the specification's 1.5 mW for each bank, 2.0 mW for the
 interpolation table and 0.6 mW for the cell table, so both power and IR
-drop are estimates. Four instances draw about 170 mW on this workload.
+drop are estimates. Four instances draw about 171 mW on this workload.
 
 Monitor keep-out
 ----------------
@@ -288,7 +272,7 @@ instance, a fifth of the outline height on a side, centered 55% across and
 any net on M1 to M4. The block's signal wires on M5 to M7, its M5 and M6
 power mesh and its M9 straps may cross the square.
 
-.. list-table:: Keep-out (run r10, um from the block's origin)
+.. list-table:: Keep-out (run r19, um from the block's origin)
    :header-rows: 1
 
    * - Item
@@ -342,13 +326,13 @@ The clock tree starts at each clock pin. The table gives the insertion delay
 of the rising edge to the register and SRAM clock pins. The earliest and
 latest pins were measured with OpenSTA on the routed database
 (``6_final.odb``) and its ``6_final.spef``, one corner to a session, with
-the SPEF read before the func constraints, including their 5% OCV derate. In
-run r11 that SPEF differs from the sign-off command's parasitics of every
-corner only in its date line. The mean is the sign-off command's, the midway
-latency averaged over the registers, and it is the reference of the port
-budgets below.
+the SPEF read before the func constraints, including their input driver
+and 5% OCV derate. In run r19 that SPEF differs from the sign-off command's
+parasitics of every corner only in its date line. The mean is the sign-off
+command's, the midway latency averaged over the registers, and it is the
+reference of the port budgets below.
 
-.. list-table:: Clock insertion delay (run r11, ps)
+.. list-table:: Clock insertion delay (run r19, ps)
    :header-rows: 1
 
    * - Clock
@@ -359,47 +343,47 @@ budgets below.
      - Liberty min / max
    * - clk
      - SS
-     - 290.9
-     - 343.2
-     - 398.5 (bank 0 clock pin, estimate)
-     - 243.2 / 308.0
+     - 302.0
+     - 345.0
+     - 401.9 (bank 0 clock pin, estimate)
+     - 256.3 / 314.1
    * - clk
      - FF
-     - 169.0
-     - 200.1
-     - 234.1
-     - 155.0 / 198.5
+     - 175.6
+     - 202.1
+     - 238.7 (bank 0 clock pin, estimate)
+     - 162.5 / 202.6
    * - reg_clk
      - SS
-     - 151.7
-     - 174.9
-     - 193.5
-     - 120.1 / 140.0
+     - 151.4
+     - 175.2
+     - 194.1
+     - 119.6 / 140.6
    * - reg_clk
      - FF
-     - 87.9
-     - 100.0
-     - 110.6
-     - 75.8 / 87.1
+     - 87.3
+     - 100.4
+     - 111.2
+     - 75.3 / 87.9
 
-At TT the mean is 251.4 ps for clk and 126.8 ps for reg_clk. The sign-off
-skew of clk is 45.6 ps at SS, and the port registers of clk lie within
-10.3 ps of the mean at SS against a limit of 47.05 ps. The last column is the
+At TT the mean is 253.4 ps for clk and 127.2 ps for reg_clk. The sign-off
+skew of clk is 42.3 ps at SS, and the port registers of clk lie within
+17.0 ps of the mean at SS against a limit of 47.05 ps. The last column is the
 minimum and maximum clock-tree path of the rising edge in the Liberty models
-of run r11 (|lib_ss| and |lib_ff|). They lie up to 90 ps below the figures
-of the same corner (308.0 against 398.5 ps for clk at SS). The models leave
-out the input driver of the constraints and the OCV derate, but these do not
-explain the gap. The same session without either gives 306.2 ps for the
-earliest clk pin at SS and 371.6 ps for the latest register, still 63 and
-64 ps above the models. The cause has not been traced yet, so the top level
-should balance against the sign-off mean until the two agree.
+of run r19 (|lib_ss| and |lib_ff|). They lie up to 88 ps below the figures
+of the same corner (314.1 against 401.9 ps for clk at SS), because the
+models leave out the input driver of the constraints and the OCV derate.
+The same sessions without either give exactly the models' figures at both
+corners, for example 256.3 ps for the earliest clk pin at SS and 314.1 ps
+for the latest. The top level adds its own clock driver and derate to the
+models' paths.
 
 Port budgets
 ------------
 
 The block was built and checked against the budgets below. Every delay
 counts from the clock edge at the block's mean register arrival, not from
-the clock pin. At SS in run r11 that edge is 343.2 ps after the edge at the
+the clock pin. At SS in run r19 that edge is 345.0 ps after the edge at the
 clk pin. The top level must therefore give each neighbor's flops and the
 block's registers the same clock arrival, within the budget's margin, for
 the budgets to hold.
@@ -465,12 +449,12 @@ paths, because they carry nothing outside shift.
 
 Every input except ``edge_i_ready`` is sampled by a register next to its pin,
 and every output comes from a register. ``edge_i_ready`` drives the output
-register's load enable and the skid buffer's steering directly. Its path
-into ``basis_stall_reg``, the one hold miss of run r07, holds by +66.4 ps
-at SS in run r11. That is the least hold slack of any ``edge_i_ready`` path,
-so the budget's 0 ps minimum stands as written. At SS the output setup slack
-is +276.3 ps (``edge_o_valid``) and the output hold slack +82.7 ps
-(``reg_o_rdata[27]``), both from run r11's sign-off in func mode.
+register's load enable and the skid buffer's steering directly. In run r19
+its paths hold by at least +30.5 ps at SS and +11.8 ps at FF, both into
+``edge_sent_reg`` (+42.9 and +13.0 ps into ``basis_stall_reg``), so the
+budget's 0 ps minimum stands as written. At SS the output setup slack is
++275.9 ps (``load_o_ready``) and the output hold slack +71.4 ps
+(``edge_o_data[46]``), both from run r19's sign-off in func mode.
 
 The block's constraints read the budgets like this for the edge port:
 
@@ -500,49 +484,62 @@ Resets
 ------
 
 Each clock domain has its own active-low reset pin. Both are asynchronous
-at the pin, and each goes through a two-flop synchronizer, so that every flop
-sees assertion and release timed to its own clock. The clock must run while
-the reset is low.
+at the pin and synchronized inside the block at assertion as well as
+release, so that every flop sees both edges timed to its own clock.
+``rst_n`` passes three flops on clk and ``reg_rst_n`` two on reg_clk. The
+clocks must run while a reset is low. The table counts the rising edges of
+the pin's clock from the first one after the pin changes, which is edge 1.
+A change too close to edge 1 to meet the synchronizer's setup time may be
+seen one edge later.
 
-=========  ========  ==================  =====================================
-Reset      Clock     Minimum low         Takes effect
-=========  ========  ==================  =====================================
-rst_n      clk       4 cycles (3.76 ns)  2 to 3 cycles after each edge at the
-                                         pin
-reg_rst_n  reg_clk   4 cycles (16 ns)    2 to 3 cycles after each edge at the
-                                         pin
-=========  ========  ==================  =====================================
+=========  ========  ======================  ==============================
+Reset      Clock     Minimum low             Acts on the logic
+=========  ========  ======================  ==============================
+rst_n      clk       4 cycles (3.76 ns)      From edge 4 after the fall to
+                                             edge 3 after the rise
+reg_rst_n  reg_clk   4 cycles of each clock  From edge 3 after the fall to
+                     (16 ns of reg_clk)      edge 2 after the rise
+=========  ========  ======================  ==============================
 
 The SRAM contents are kept through either reset, so after a reset the host
 need not reload positions or tables, except what it was loading when a core
-reset came.
-In the first cycle after a reset ends every port accepts a new transfer or
-request.
+reset came. In the first cycle after a reset ends every port accepts a new
+transfer or request.
 
-A core reset alone (``rst_n``) stops any run. ``edge_o_valid`` and
-``load_o_ready`` are low from the fourth rising edge of clk after the pin
-falls until at least the second after it rises, and records in flight are
-lost. The parameters, ``LOAD_TARGET``, status and counters return to their
-reset values, so the host writes the parameters again. A register access
-that the core has not yet begun waits, without acknowledge, until the core
-is out of reset, and is then performed once. This works because the core's
-half of the register handshake is reset from ``reg_rst_n``, passed through
-the reg_clk synchronizer and then a clk synchronizer, not from ``rst_n``.
+A core reset alone (``rst_n``) stops any run, and records in flight are
+lost. ``load_o_ready`` is 0 in the value that edge 3 after the fall sets,
+one edge before the logic is reset, so edge 3 is the last edge at which a
+beat can be transferred. Every beat transferred up to then is written,
+except those of an interpolation-table row that the reset leaves
+incomplete. ``edge_o_valid`` is 0 in the value that edge 4 sets. Both stay
+0 until the reset ends, and ``load_o_ready`` is 1 again in the value that
+edge 4 after the rise sets when no run is active. The parameters,
+``LOAD_TARGET``, status and counters return to their reset values, so the
+host writes the parameters again and resumes an interrupted load by writing
+``LOAD_TARGET``. A register access that the core has not yet begun waits,
+without acknowledge, until the core is out of reset, and is then performed
+once. This works because the core's half of the register handshake is reset
+from ``reg_rst_n``, passed through the reg_clk synchronizer and then a clk
+synchronizer, not from ``rst_n``.
 
 A register-port reset alone (``reg_rst_n``) drops ``reg_o_ack`` and the
-request in progress. The core finishes its half of the handshake and goes
-on with its registers, any run, and the load and edge ports unchanged. A
-request that was up when the pin fell can still be performed once, until
-the reset reaches the core two to three reg_clk cycles and then two to
-three clk cycles later, and it may then complete without ``reg_o_ack``. The
-host reads such a register back when the outcome matters. The full rules are
-in the interface specification, section Resets.
+request in progress. ``reg_o_ack`` is 0 in the value that edge 3 after the
+fall sets, and a request can be taken again at edge 3 after the rise. The
+core finishes its half of the handshake and goes on with its registers,
+any run, and the load and edge ports unchanged. A request that was up when
+the pin fell can still be performed once, until the reset reaches the
+core's half of the handshake two to three clk cycles after it acts, and it
+may then complete without ``reg_o_ack``. The host reads such a register
+back when the outcome matters. A request that is still up when the reset
+ends is ignored until it falls if it had been acknowledged, and is taken as
+a new request if it had not. The full rules are in the interface
+specification, section Resets.
 
 Scan
 ----
 
 Scan is full. Every functional flop except the synchronizers is a scan flop
-(7,798 of the 7,808 flops in run r11), and the chains keep to one clock
+(7,800 of the 7,811 flops in run r19), and the chains keep to one clock
 domain. Clock gates take ``scan_en`` as their test enable, so every gated
 clock runs during shift.
 
@@ -556,10 +553,10 @@ Chain        Clock    Flops  Polarity
 4            clk      1,103  inverted
 5            clk      1,103  inverted
 6            clk      1,104  true
-7            reg_clk  76     true
+7            reg_clk  78     true
 ===========  =======  =====  ============
 
-The lengths were traced on the routed database of run r11 by the project's
+The lengths were traced on the routed database of run r19 by the project's
 floorplan check, from each ``scan_in`` pin through the scan inputs and the
 buffers between them to its ``scan_out`` pin. The scan flops have only an
 inverted output, so the data inverts at each stage and a chain of odd length
@@ -571,10 +568,10 @@ Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns
 (100 MHz). The longest chain takes 1,104 shift cycles (11.0 us) to load.
 With ``scan_mode`` at 1 the reset pins drive the logic directly, bypassing
 the synchronizers, so the tester controls reset. The shift test of the
-project holds both reset pins high. In run r11 shift met setup at every
-corner (+403.8 ps at SS) and hold at every corner, by +3.7 ps at SS, +2.6 ps
-at TT and +1.4 ps at FF. In operation ``scan_en`` and ``scan_mode`` must be
-tied to 0.
+project holds both reset pins high. In run r19 shift met setup at every
+corner (+288.0 ps at SS) and hold at every corner, by +8.1 ps at SS,
++11.0 ps at TT and +1.8 ps at FF. In operation ``scan_en`` and
+``scan_mode`` must be tied to 0.
 
 Throughput and latency
 ----------------------
@@ -583,7 +580,7 @@ The sustained workload is a periodic water box of 450 atoms with a 5 A
 cutoff and 3 x 3 x 3 cells, run on the RTL testbench with the engine always
 ready. The block is built with two candidate lanes.
 
-.. list-table:: Sustained workload (run r11, RTL testbench at 941 ps)
+.. list-table:: Sustained workload (run r19, RTL testbench at 941 ps)
    :header-rows: 1
 
    * - Figure
@@ -599,8 +596,7 @@ ready. The block is built with two candidate lanes.
    * - Peak output
      - one edge a cycle
 
-The figures come from the workload log of run r11's sign-off bench. They are
-the same as those of runs r07, r08 and r10.
+The figures come from the workload log of run r19's sign-off bench.
 
 The latency of the first edge of a run is measured on the same workload by
 ``make latency``. It builds the RTL testbench with a probe module beside it,
@@ -613,10 +609,10 @@ the first issued group, the edge that writes the first survivor and the
 edge that raises ``edge_o_valid``. The probe is built on its own, so the
 sign-off bench and its logs are unchanged, and the run is not part of
 sign-off or CI. The figures below come from that run on the RTL of commit
-a70eca9. The first survivor comes from the first issued group, 7 cycles
+a62534a. The first survivor comes from the first issued group, 7 cycles
 after it, as in the specification's pipeline.
 
-.. list-table:: First-edge latency (RTL a70eca9, workload, clk cycles)
+.. list-table:: First-edge latency (RTL a62534a, workload, clk cycles)
    :header-rows: 1
 
    * - Interval
@@ -640,7 +636,7 @@ Hand-off views
 --------------
 
 The folder ``views/`` holds the small views that the top level reads, at
-present those of run r11. The large ones are built by ``make views`` into
+present those of run r19. The large ones are built by ``make views`` into
 ``build/exshaw_nlf/views/`` and are not committed.
 
 .. list-table::
@@ -673,19 +669,19 @@ present those of run r11. The large ones are built by ``make views`` into
      - Flat timing of the top level with the block's parasitics, one
        extraction for every corner
 
-The Liberty models of run r11 take each input's setup and hold, with the 5%
+The Liberty models of run r19 take each input's setup and hold, with the 5%
 OCV, and each output's clock-to-output from the block's own paths. The
-clock-to-output is without OCV, because the level above derates it. Since
-run r11 each clock-to-output table is matched to the block's path at the
-load where a reader of the model looks it up, which is the constraints' 4 fF
-plus the output pin's own capacitance. ``make compare_views`` passes at SS
-and at FF, with each of the 992 arc values within 3.0 ps of the block's
-paths. A model has one clock-to-output table for each output edge, from the
-latest path, so hold into the engine and the DMA fabric must come from flat
-timing across the hierarchy. The models were written in func mode, so shift
-at the top level is timed flat or left to the block's own sign-off. Views
-carry the misses of the run that made them, and run r11's sign-off found
-none.
+clock-to-output is without OCV, because the level above derates it. Each
+clock-to-output table is matched to the block's path at the load where a
+reader of the model looks it up, which is the constraints' 4 fF plus the
+output pin's own capacitance. On the views of run r19,
+``make compare_views`` passes at SS and at FF, with each of the 992 arc
+values within 3.0 ps of the block's paths. A model has one clock-to-output table
+for each output edge, from the latest path, so hold into the engine and the
+DMA fabric must come from flat timing across the hierarchy. The models were
+written in func mode, so shift at the top level is timed flat or left to the
+block's own sign-off. Views carry the misses of the run that made them, and
+run r19's sign-off found none.
 
 .. Hand-off file names, written by the views target. Change them here only.
 

@@ -172,7 +172,7 @@ Register read during a run                     Returns the value at the access,
                                                EDGES with its lag; counters count
                                                on
 Core reset at the edge a counter moves         The reset wins and the counter reads 0
-Passing start at the edge EDGES moves         Not possible: a start is taken only
+Passing start at the edge EDGES moves          Not possible: a start is taken only
                                                while no run is active, and BUSY falls
                                                no earlier than the last count of a run
 Transfer at the end of a run                   Counted by the edge at which DONE

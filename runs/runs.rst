@@ -200,6 +200,17 @@ Area is the standard-cell area without taps and fill.
      - 0 router markers, 0 flow-check markers
      - 57,834
      - 7,908.9
+   * - `r19 <r19_release_1.0.1.rst>`_
+     - a62534a
+     - 2
+     - release 1.0.1: the register port's and load port's reset faults repaired, new layout from an empty build folder (pin orders byte-equal to 1.0's), SIGNOFF PASS and own checks pass
+     - +51.6
+     - 0.0
+     - +5.7
+     - 0
+     - 0
+     - 57,388
+     - 7,869.0
 
 Run r09 started on r10's inputs and was lost with its build machine during
 detailed routing. Its clock-tree figures equal r10's.
