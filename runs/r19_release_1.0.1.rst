@@ -192,10 +192,15 @@ edge_o_valid.
 Unchecked and open
 ------------------
 
-- Shift-mode setup at SS fell from +403.8 to +288.0 ps. Its worst path now
-  runs from ``access_addr[0]`` to ``u_reg_port.read_hold[29]``, from reg_clk
-  to clk, which shift mode times at 10 ns on both clocks. We did not trace
-  the cause.
+- Shift-mode setup at SS fell from +403.8 to +288.0 ps. Its worst path,
+  from ``access_addr[0]`` to ``u_reg_port.read_hold[29]``, is the register
+  port's crossing from reg_clk to clk, which the constraints bound by
+  ``set_max_delay 941`` in every mode, so in shift mode it is the worst
+  path while in func mode the 941 ps paths within clk are. On the new
+  layout the path ends in a hold buffer (``hold5184``, HB4xp67, 113.7 ps)
+  that the flow placed at the flop's D pin for the clk paths of the read
+  multiplexer. The bound is met with 288.0 ps to spare, and we did not
+  compare it with release 1.0's path, whose report is not kept.
 - Shift-mode hold at FF is +1.8 ps, from ``scan_in[0]``, below the ECO
   stage's 5 ps margin.
 - The ID register is unchanged, so software cannot tell release 1.0.1
