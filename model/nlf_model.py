@@ -334,28 +334,6 @@ def edge_record(survivor, table_rows, seg_shift):
                        terms["values"][1:], (uy, uz, ux), terms["l2"])
 
 
-# HELD (release 1.1)
-
-HELD_MAX = 0xFFFFFFFF
-HELD_READ_LAG = 3
-
-
-def held_count(trace, count=0):
-    """HELD after a run of port cycles, one (edge_o_valid, edge_i_ready) pair
-    for each clk edge, counted on from count."""
-    for valid, ready in trace:
-        if valid and not ready and count < HELD_MAX:
-            count += 1
-    return count
-
-
-def held_read(trace, edge):
-    """HELD as read by an access that the core performs at clk edge number
-    edge of the trace. Held cycles reach the counter HELD_READ_LAG edges
-    late, so the read counts the edges up to edge - HELD_READ_LAG."""
-    return held_count(trace[:max(0, edge - HELD_READ_LAG + 1)])
-
-
 # Whole run
 
 @dataclass

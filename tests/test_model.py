@@ -307,49 +307,6 @@ def test_l1_order_in_record():
     assert edge["l2"][0] == model.rne((256 << 4) * (512 << 4), 15)
 
 
-# HELD
-
-def test_held_count_by_hand():
-    # a record that waits five cycles and then leaves
-    assert model.held_count([(1, 0)] * 5 + [(1, 1)]) == 5
-    assert model.held_count([(0, 0), (0, 1), (1, 1), (0, 0)]) == 0
-    trace = [(1, 0), (1, 0), (1, 1), (0, 0), (0, 1), (1, 0), (1, 1)]
-    assert model.held_count(trace) == 3
-
-
-def test_held_saturates():
-    top = model.HELD_MAX
-    assert top == (1 << 32) - 1
-    assert model.held_count([(1, 0)] * 3, top - 2) == top
-    assert model.held_count([(1, 0)], top) == top
-    assert model.held_count([(1, 1), (0, 0)], top - 1) == top - 1
-
-
-def held_register_reads(trace):
-    """HELD taken by a read at each edge, stepped through edge_sent and the
-    registers of nlf_regs, all loaded at once from their old values."""
-    edge_valid_q = held_q = edge_sent = count = 0
-    reads = []
-    for valid, ready in trace:
-        reads.append(count)
-        count = min(count + held_q, model.HELD_MAX)
-        held_q = edge_valid_q & (1 - edge_sent)
-        edge_valid_q = valid
-        edge_sent = valid & ready
-    return reads
-
-
-def test_held_read_lag():
-    generator = random.Random(23)
-    for _ in range(50):
-        trace = [(generator.randrange(2), generator.randrange(2)) for _ in range(200)]
-        reads = held_register_reads(trace)
-        for edge, value in enumerate(reads):
-            assert model.held_read(trace, edge) == value, edge
-    # held at edges 0 to 9, read at edge 5 sees edges 0 to 2
-    assert model.held_read([(1, 0)] * 10, 5) == 3
-
-
 # Case files
 
 def read_lines(path):
