@@ -26,8 +26,8 @@ Liberty models have moved. The pins, their order, the outline, the M9
 straps and the keep-out are as they were in release 1.0, and they were read
 again on run r19.
 
-The release run of the sign-off command on r19, at commit 6ca26e1, ended
-with this line:
+The release run of the sign-off command on r19, at commits 6ca26e1 and
+2c4818a, ended with this line:
 
 .. code-block:: text
 

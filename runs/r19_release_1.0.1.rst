@@ -142,6 +142,10 @@ figures, with nothing on the pending list. It took 8 min 55 s:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS exshaw_nlf: 30 passed; not applicable: frozen, antenna, levels, faults
 
+It ran again on the same build at commit 2c4818a, after a table fix in the
+interface specification and the removal of ECO 1's HELD functions from the
+reference model, in 9 min 9 s, and ended with the same two lines.
+
 Own checks
 ----------
 

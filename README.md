@@ -57,6 +57,10 @@ PASS  record       19 of 19 items passed, 0 s
 SIGNOFF PASS exshaw_nlf: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
+The same release run on the same build at commit 2c4818a, after the
+interface specification's table fix and the removal of ECO 1's HELD from
+the reference model, ended with the same two lines.
+
 The record is [runs/r19_release_1.0.1.rst](runs/r19_release_1.0.1.rst).
 
 | View | File | Use |
