@@ -238,8 +238,9 @@ Core reset (rst_n alone):
 Register-port reset (reg_rst_n alone):
 
 - reg_o_ack falls and the request in progress is dropped;
-- a write that the core performed before the reset stays done, and one it had
-  not begun is never performed;
+- a write that the core performed before the reset stays done, and one that
+  it had not begun is performed only if the host still holds it when the
+  reset ends (see below);
 - the core can still perform a request that was up when reg_rst_n fell,
   once, until the reset reaches its half of the handshake. Such an access can
   complete without reg_o_ack, so the host reads the register back when the
