@@ -90,7 +90,10 @@ module nlf_reg_port (
     end
   end
 
-  assign acknowledge_shown = acknowledge_seen & request_pin & ~request_withdrawn;
+  // The live pin as well, because the registered pin lags the host by one
+  // edge: a request lowered just before the acknowledge arrives would
+  // otherwise take it, and the host's next request with it.
+  assign acknowledge_shown = acknowledge_seen & request_pin & reg_i_req & ~request_withdrawn;
 
   // The request on the pin has been acknowledged. Kept through a
   // register-port reset until the pin is seen low, so that a request still
