@@ -545,11 +545,15 @@ module exshaw_nlf_tb;
   always @(posedge reg_clk) begin : register_monitor
     logic reg_level;
     logic reg_scan_level;
+    logic reg_request;
     bit reg_quiet;
     bit reg_suspended;
     bit ack_rise;
+    // The request is taken at the edge, as the block samples it, because a
+    // host that lowers it together with reg_rst_n can do so just after an edge.
     reg_level = reg_rst_n;
     reg_scan_level = scan_mode;
+    reg_request = reg_i_req;
     #(REG_SAMPLE_NS);
     track_reset(reg_level, reg_low_edges, reg_high_edges);
     reg_quiet = (!reg_level && reg_low_edges >= 4) || (reg_level && reg_high_edges <= 2);
@@ -567,14 +571,14 @@ module exshaw_nlf_tb;
     end
 
     // one acknowledge for each request, after the crossing
-    if (reg_i_req && !reg_prev_request) begin
+    if (reg_request && !reg_prev_request) begin
       reg_request_in_reset = !reg_level;
     end
-    if (ack_rise && reg_i_req && reg_request_in_reset && !reg_level) begin
+    if (ack_rise && reg_request && reg_request_in_reset && !reg_level) begin
       fail("reg_o_ack rose in a register-port reset for a request raised during it");
     end
-    reg_request_edges = (reg_level && reg_i_req) ? reg_request_edges + 1 : 0;
-    if (reg_level && ack_rise && reg_i_req) begin
+    reg_request_edges = (reg_level && reg_request) ? reg_request_edges + 1 : 0;
+    if (reg_level && ack_rise && reg_request) begin
       if (reg_request_served) begin
         fail("reg_o_ack rose a second time for a request that stayed up");
       end else if (reg_request_edges < REG_ACK_EDGES) begin
@@ -582,13 +586,13 @@ module exshaw_nlf_tb;
                        reg_request_edges));
       end
     end
-    reg_request_served = reg_i_req && (reg_request_served || reg_o_ack);
+    reg_request_served = reg_request && (reg_request_served || reg_o_ack);
 
     if (!reg_suspended && !reg_prev_suspended) begin
-      if (ack_rise && !reg_i_req) begin
+      if (ack_rise && !reg_request) begin
         fail("reg_o_ack rose with no request");
       end
-      if (reg_prev_ack && !reg_o_ack && reg_i_req) begin
+      if (reg_prev_ack && !reg_o_ack && reg_request) begin
         fail("reg_o_ack fell while the request was high");
       end
       if (reg_prev_ack && reg_o_ack && !host_write && reg_o_rdata !== reg_prev_rdata) begin
@@ -596,7 +600,7 @@ module exshaw_nlf_tb;
       end
     end
     reg_prev_ack = reg_o_ack;
-    reg_prev_request = reg_i_req;
+    reg_prev_request = reg_request;
     reg_prev_rdata = reg_o_rdata;
     reg_prev_suspended = reg_suspended;
   end
@@ -966,6 +970,125 @@ module exshaw_nlf_tb;
         reg_reset_release();
         repeat (release_delay > 0 ? release_delay : 0) @(posedge reg_clk);
         host_keep_request = 1'b0;
+      end
+    join
+  endtask
+
+  // A read of ID met by a register-port reset that falls fall_delay ns after
+  // the request, then a write of CUTOFF_SQ raised in the reset. The read is
+  // lowered together with the fall, or after edge 1 if lower_at_fall is 0,
+  // and the write after the next edge at which reg_o_ack is seen low. Any
+  // acknowledge seen while the write is up ends it, as for a real host.
+  //
+  // This host registers reg_o_ack, reg_o_rdata and reg_rst_n at each edge, as
+  // a host across the port's output delay does, so it acts one edge later than
+  // the host process would. The pins are driven here for that reason.
+  task automatic write_after_dropped_read(input real fall_delay, input bit lower_at_fall, input bit [31:0] value,
+                                          output bit read_in_flight, output bit write_on_time);
+    bit read_up;
+    bit write_up;
+    bit finished;
+    bit ack;
+    logic [31:0] rdata;
+    int waited;
+    int raise_edge;
+
+    // read
+    reg_cycle();
+    host_write = 1'b0;
+    reg_i_req = 1'b1;
+    reg_i_write = 1'b0;
+    reg_i_addr = REG_ID;
+    reg_i_wdata = next_random(host_random);
+    read_up = 1'b1;
+    read_in_flight = 1'b0;
+    write_on_time = 1'b0;
+    fork
+      begin
+        #(fall_delay);
+        reg_rst_n = 1'b0;
+        reg_rst_n_fall_ns = $realtime;
+        read_in_flight = read_up;
+        if (lower_at_fall && read_up) begin
+          host_release();
+          read_up = 1'b0;
+        end
+        repeat (5) @(posedge reg_clk);
+        reg_reset_release();
+      end
+      begin
+        write_up = 1'b0;
+        finished = 1'b0;
+        waited = 0;
+        raise_edge = lower_at_fall ? 1 : 2;
+        while (!finished) begin
+          // The outputs are read at the falling edge, which gives the value
+          // that the next rising edge registers without racing the block's flops.
+          @(negedge reg_clk);
+          ack = reg_o_ack;
+          rdata = reg_o_rdata;
+          reg_cycle();
+          waited++;
+          if (waited > REG_TIMEOUT) begin
+            fail($sformatf("no acknowledge for a write raised in a register-port reset %0.2f ns after a read",
+                           fall_delay));
+            finish_test();
+          end
+
+          // read, until its acknowledge or edge 1 of the reset
+          if (read_up) begin
+            if (ack && rdata !== ID_VALUE) begin
+              fail($sformatf("ID reads 0x%08h at reg_clk edge %0d after reg_rst_n fell", rdata, reg_low_edges));
+            end
+            if (ack || reg_low_edges >= 1) begin
+              host_release();
+              read_up = 1'b0;
+            end
+
+          // write, once the fall has been seen and reg_o_ack is low
+          end else if (!write_up) begin
+            if (reg_low_edges >= 1 && !ack) begin
+              if (!reg_rst_n) begin
+                write_on_time = reg_low_edges == raise_edge;
+              end else begin
+                fail("bench: the write rose after the register-port reset");
+              end
+              host_write = 1'b1;
+              reg_i_req = 1'b1;
+              reg_i_write = 1'b1;
+              reg_i_addr = REG_CUTOFF_SQ;
+              reg_i_wdata = value;
+              write_up = 1'b1;
+            end
+
+          // Its acknowledge, set no sooner than edge 3 after the rise and so
+          // seen at edge 4 or later. Edges count where the host sees it.
+          end else if (ack) begin
+            if (reg_low_edges > 0) begin
+              fail($sformatf("reg_o_ack is 1 for a write raised in a register-port reset, seen at reg_clk edge %0d after reg_rst_n fell (reg_o_rdata 0x%08h, fall %0.2f ns after the read)",
+                             reg_low_edges, rdata, fall_delay));
+            end else if (reg_high_edges <= 3) begin
+              fail($sformatf("reg_o_ack is 1 for a write raised in a register-port reset, seen at reg_clk edge %0d after reg_rst_n rose (fall %0.2f ns after the read)",
+                             reg_high_edges, fall_delay));
+            end
+            host_release();
+            write_up = 1'b0;
+            finished = 1'b1;
+          end
+        end
+
+        // acknowledge low again
+        waited = 0;
+        while (ack) begin
+          @(negedge reg_clk);
+          ack = reg_o_ack;
+          reg_cycle();
+          waited++;
+          if (waited > REG_TIMEOUT) begin
+            fail("reg_o_ack stays 1 after a write raised in a register-port reset fell");
+            finish_test();
+          end
+        end
       end
     join
   endtask
@@ -1769,6 +1892,12 @@ module exshaw_nlf_tb;
     bit write;
     int length;
     int delay;
+    real fall_delay;
+    bit on_time;
+    int in_flight_count;
+    int on_time_count;
+    int trials;
+    string lowered;
     watchdog_ns = 60000.0;
     ready_mode = READY_LIGHT;
     prepare_case(CASE_SMALL);
@@ -1911,6 +2040,36 @@ module exshaw_nlf_tb;
       expect_reg(REG_ISSUED, expected_issued(), "ISSUED after a START held across a register-port reset");
       check_run();
     end
+
+    // Write raised just after a read dropped by the reset, with the fall swept
+    // over the crossing of the read's acknowledge. A new value in each trial
+    // keeps a lost write from reading back as the last one.
+    watchdog_ns = $realtime + 40000.0;
+    in_flight_count = 0;
+    on_time_count = 0;
+    trials = 0;
+    for (int step = 0; step <= 80; step++) begin
+      fall_delay = 8.0 + 0.25 * real'(step);
+      for (int lower = 1; lower >= 0; lower--) begin
+        value = 32'h0118_9CD7 + 32'(trials) * 32'h0003_5A4B;
+        lowered = "at edge 1";
+        if (lower == 1) begin
+          lowered = "at the fall";
+        end
+        write_after_dropped_read(fall_delay, lower == 1, value, in_flight, on_time);
+        expect_reg(REG_CUTOFF_SQ, value, $sformatf("write raised after a read dropped %s by a register-port reset %0.2f ns after it",
+                                                   lowered, fall_delay));
+        in_flight_count += int'(in_flight);
+        on_time_count += int'(on_time);
+        trials++;
+      end
+    end
+    if (in_flight_count == 0) begin
+      fail("bench: no read was in flight when the register-port reset fell");
+    end
+    reg_write(REG_CUTOFF_SQ, case_register(REG_CUTOFF_SQ));
+    note($sformatf("writes raised after reads dropped by register-port resets: %0d trials, %0d reads in flight, %0d writes at the first edge allowed",
+                   trials, in_flight_count, on_time_count));
   endtask
 
   // Core reset while load beats stream in every cycle
