@@ -33,14 +33,17 @@ foreach inst [$block getInsts] {
 
 # Register tree from the clk pin on the north edge. The trunk runs south
 # across the whole die, so buffers are repeated every 60 um, and leaf
-# clusters of 24 sinks within 30 um keep each leaf net short.
+# clusters of 24 sinks keep each leaf net short. The builder lets a
+# cluster spread past its diameter (39 um at a diameter of 30 in run r20),
+# and one such leaf was routed over 60 um from its buffer to its farthest
+# sinks, with 67 ps of clock slew there at TT, so the diameter is 20 um.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 30 \
+  -sink_clustering_max_diameter 20 \
   -distance_between_buffers 60 \
   -repair_clock_nets
 
