@@ -9,35 +9,44 @@ the north edge, and the scan ports sit on the south edge. The function,
 number formats and edge record are in the Exshaw-NLF specification, and the
 ports, registers and protocols in the Exshaw-NLF interface specification.
 
-The block to integrate is release 1.0.1, run r19, built from an empty build
-folder with the RTL of commit a62534a and the flow of release 1.0. Every
-figure below names the run that made it.
+The block to integrate is release 1.0.2, run r21, with the RTL of commit
+4cd1778, at which the RTL is frozen. Run r21 built the clock tree and every
+stage after it on the synthesis and placement of run r20. Every figure below
+names the run that made it.
 
-For the top level, release 1.0.1 changes two reset behaviors at the ports
-and the views of a new layout. An acknowledged request that is still up
-after a register-port reset is not taken a second time, and ``reg_o_ack``
-rises only for the request whose pins the core read. A core reset acts one
-clk edge later than in release 1.0, at edge 4 after ``rst_n`` falls, and
-``load_o_ready`` falls one edge ahead of it, so every beat transferred up
-to edge 3 is written. The Exshaw-NLF interface specification gives both
-exactly, in section Resets. The layout is new, so the abstract's
-obstructions on M5 to M7 and on the implant layers and the figures of the
-Liberty models have moved. The pins, their order, the outline, the M9
-straps and the keep-out are as they were in release 1.0, and they were read
-again on run r19.
+For the top level, release 1.0.2 changes one behavior of the register port
+and the views of a new layout. ``reg_o_ack`` is shown only while the live
+``reg_i_req`` pin is up as well as its registered copy (commit 4cd1778). A
+request that the host lowered at a register-port reset is therefore no
+longer acknowledged one reg_clk edge later, and a request raised after it is
+performed. ``reg_i_req`` now also drives logic directly, not only the
+register next to its pin, as described under Port budgets. The Exshaw-NLF
+interface specification gives the rules in section Resets. The clock tree
+is built with leaf clusters of 20 um (commit 2a690fd). The layout is new,
+so the abstract's obstructions on M5 to M7 and on the implant layers and
+the figures of the Liberty models have moved. The pins, their order, the
+outline, the M9 straps, the keep-out and the power grid are as they were in
+release 1.0.1, and they were read again on run r21.
 
-The release run of the sign-off command on r19, at commits 6ca26e1 and
-2c4818a, ended with this line:
+The sign-off command's run with ``--record`` on r21, at commit 2a690fd,
+ended with this line:
+
+.. code-block:: text
+
+   SIGNOFF PASS exshaw_nlf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The release run of the sign-off command, ``--release``, on the same build
+at commit 1665a57 passed every release bar and ended with this line:
 
 .. code-block:: text
 
    SIGNOFF PASS exshaw_nlf: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Setup and hold were met in func and shift mode at every corner. The
-project's own checks passed on the routed database of r19. The floorplan
+project's own checks passed on the routed database of r21. The floorplan
 check passed 37 of 37 items, scan shift passed on all eight chains, the
 four-state simulation passed, SLVT cells are 0.2% of the total, and the
-stall loop has +314.4 ps of slack. The SRAM views are typical only, so
+stall loop has +205.5 ps of slack. The SRAM views are typical only, so
 every figure that rests on them is an estimate and is marked as such. The
 stall loop's slack is an estimate too, because its worst path ends at an
 address pin of a position bank.
@@ -46,18 +55,18 @@ Outline and placement
 ---------------------
 
 The outline is a rectangle of 181.494 x 129.600 um with its origin at the
-south-west corner, fixed at RTL freeze. Run r19 was built on it, and the
+south-west corner, fixed at RTL freeze. Run r21 was built on it, and the
 table gives its figures.
 
 =======================  ===================================  ====
 Figure                   Value                                Run
 =======================  ===================================  ====
-Outline                  181.494 x 129.600 um                 r19
-Core                     1.080 to 180.414 um by 1.080 to      r19
+Outline                  181.494 x 129.600 um                 r21
+Core                     1.080 to 180.414 um by 1.080 to      r21
                          128.520 um
-Area                     23,521.6 um^2                        r19
-Placed cells             54,392 and six SRAM macros           r19
-Utilization              55.1%                                r19
+Area                     23,521.6 um^2                        r21
+Placed cells             54,382 and six SRAM macros           r21
+Utilization              55.1%                                r21
 =======================  ===================================  ====
 
 Every instance should be placed in R0. MY would put the load port on the
@@ -80,7 +89,7 @@ pin on a track of a top level that uses the same offsets. For example:
 
 ``make trial_top`` builds a trial top level of 480 x 320 um in OpenROAD
 with four instances of the abstract that ``make views`` writes, and places
-them with these lines. With the abstract of run r19 every instance was
+them with these lines. With the abstract of run r21 every instance was
 placed as written, in R0 and inside the die, with 48.906 um between the
 columns and 24.000 um between the rows. None of the 410 signal pins of any
 instance was off a track of its layer. Note that ``place_macro`` without
@@ -96,7 +105,7 @@ committed pin-order files, and alternate between two layers starting with
 the lower one. Every pin shape reaches 0.240 um into the outline from the
 edge. It is 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7.
 
-.. list-table:: Pins by edge (run r19)
+.. list-table:: Pins by edge (run r21)
    :header-rows: 1
 
    * - Edge
@@ -139,7 +148,7 @@ The pitch is the span that the pin script gives the edge divided by its pin
 count. Each pin is centered on the nearest track of its layer, so the
 distance between neighbors varies within the range in parentheses. On one
 layer the pins are twice the pitch apart. The spans, layers, spacings and
-the centers below were measured on the abstract of run r19.
+the centers below were measured on the abstract of run r21.
 
 The order files list one port bit a line. On the west and east edges the
 order runs from south to north, and on the north and south edges from west
@@ -152,7 +161,7 @@ in the same order, so that the wires between them run straight. The flow
 places the pins from these files, and the floorplan check fails on any other
 order.
 
-A few pins that the top level routes on its own (run r19):
+A few pins that the top level routes on its own (run r21):
 
 ===========  =====  =====  =================
 Port         Edge   Layer  Center (um)
@@ -169,7 +178,7 @@ Power
 -----
 
 The block's supply pins are its M9 straps, which run north to south over
-the whole core. In run r19 a VSS strap and a VDD strap form a pair every
+the whole core. In run r21 a VSS strap and a VDD strap form a pair every
 10.8 um, 16 pairs in all, and the last VSS strap (x 178.980 to 179.580 um)
 has no VDD partner. No signal of the block goes above M7, and the block has
 no M8 straps. Its only M8 shapes are the via landings under the M9 straps.
@@ -195,7 +204,7 @@ top level's share. For example, with OpenROAD's grid generator:
    define_pdn_grid -name nlf -macro -cells exshaw_nlf -voltage_domains CORE
    add_pdn_connect -grid nlf -layers {M9 Pad}
 
-On the trial top level above, with the abstract of run r19 (16 VDD and 17
+On the trial top level above, with the abstract of run r21 (16 VDD and 17
 VSS straps), these lines put V9 via arrays on every strap of both nets of
 every instance. The trial adds a core grid ``top`` that holds only the Pad
 straps, and ``make trial_top`` fails if any M9 strap is left without a via.
@@ -204,7 +213,7 @@ crosses. The Pad straps repeat every 20 um from the die's origin, so a VDD
 strap crosses six of them on either row of instances, and a VSS strap
 seven on the lower row and six on the upper one.
 
-.. list-table:: V9 via arrays on the trial top level (run r19)
+.. list-table:: V9 via arrays on the trial top level (run r21)
    :header-rows: 1
 
    * - Instance
@@ -245,17 +254,17 @@ rail with most of it to spare. In a hierarchy the drops add, so the chip's
 grid down to the M9 straps may use only what the chip's budget leaves after
 the block's share.
 
-.. list-table:: Power and IR drop of one instance (run r19, estimates)
+.. list-table:: Power and IR drop of one instance (run r21, estimates)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the sustained workload, TT
-     - 42.67 mW, of which 26.63 mW in the SRAMs
+     - 42.75 mW, of which 26.62 mW in the SRAMs
    * - IR drop, VDD
-     - 0.62% (4.36 mV of 0.70 V), worst at (67.203, 104.490) um
+     - 0.78% (5.47 mV of 0.70 V), worst at (80.946, 96.930) um
    * - IR drop, VSS
-     - 0.94% (6.58 mV), worst at (66.366, 111.240) um
+     - 0.87% (6.08 mV), worst at (80.892, 115.020) um
    * - Limit per rail
      - 3%
 
@@ -272,7 +281,7 @@ instance, a fifth of the outline height on a side, centered 55% across and
 any net on M1 to M4. The block's signal wires on M5 to M7, its M5 and M6
 power mesh and its M9 straps may cross the square.
 
-.. list-table:: Keep-out (run r19, um from the block's origin)
+.. list-table:: Keep-out (run r21, um from the block's origin)
    :header-rows: 1
 
    * - Item
@@ -327,12 +336,12 @@ of the rising edge to the register and SRAM clock pins. The earliest and
 latest pins were measured with OpenSTA on the routed database
 (``6_final.odb``) and its ``6_final.spef``, one corner to a session, with
 the SPEF read before the func constraints, including their input driver
-and 5% OCV derate. In run r19 that SPEF differs from the sign-off command's
+and 5% OCV derate. In run r21 that SPEF differs from the sign-off command's
 parasitics of every corner only in its date line. The mean is the sign-off
 command's, the midway latency averaged over the registers, and it is the
 reference of the port budgets below.
 
-.. list-table:: Clock insertion delay (run r19, ps)
+.. list-table:: Clock insertion delay (run r21, ps)
    :header-rows: 1
 
    * - Clock
@@ -343,38 +352,38 @@ reference of the port budgets below.
      - Liberty min / max
    * - clk
      - SS
-     - 302.0
-     - 345.0
-     - 401.9 (bank 0 clock pin, estimate)
-     - 256.3 / 314.1
+     - 304.4
+     - 348.2
+     - 405.2 (bank 2 clock pin, estimate)
+     - 254.3 / 310.8
    * - clk
      - FF
-     - 175.6
-     - 202.1
-     - 238.7 (bank 0 clock pin, estimate)
-     - 162.5 / 202.6
+     - 175.8
+     - 202.7
+     - 237.3 (bank 2 clock pin, estimate)
+     - 161.1 / 198.4
    * - reg_clk
      - SS
-     - 151.4
-     - 175.2
-     - 194.1
-     - 119.6 / 140.6
+     - 152.8
+     - 175.0
+     - 192.7
+     - 120.5 / 138.7
    * - reg_clk
      - FF
-     - 87.3
-     - 100.4
-     - 111.2
-     - 75.3 / 87.9
+     - 88.3
+     - 100.0
+     - 109.8
+     - 76.1 / 86.3
 
-At TT the mean is 253.4 ps for clk and 127.2 ps for reg_clk. The sign-off
-skew of clk is 42.3 ps at SS, and the port registers of clk lie within
-17.0 ps of the mean at SS against a limit of 47.05 ps. The last column is the
+At TT the mean is 254.7 ps for clk and 126.8 ps for reg_clk. The sign-off
+skew of clk is 33.3 ps at SS, and the port registers of clk lie within
+8.2 ps of the mean at SS against a limit of 47.05 ps. The last column is the
 minimum and maximum clock-tree path of the rising edge in the Liberty models
-of run r19 (|lib_ss| and |lib_ff|). They lie up to 88 ps below the figures
-of the same corner (314.1 against 401.9 ps for clk at SS), because the
+of run r21 (|lib_ss| and |lib_ff|). They lie up to 94 ps below the figures
+of the same corner (310.8 against 405.2 ps for clk at SS), because the
 models leave out the input driver of the constraints and the OCV derate.
 The same sessions without either give exactly the models' figures at both
-corners, for example 256.3 ps for the earliest clk pin at SS and 314.1 ps
+corners, for example 254.3 ps for the earliest clk pin at SS and 310.8 ps
 for the latest. The top level adds its own clock driver and derate to the
 models' paths.
 
@@ -383,7 +392,7 @@ Port budgets
 
 The block was built and checked against the budgets below. Every delay
 counts from the clock edge at the block's mean register arrival, not from
-the clock pin. At SS in run r19 that edge is 345.0 ps after the edge at the
+the clock pin. At SS in run r21 that edge is 348.2 ps after the edge at the
 clk pin. The top level must therefore give each neighbor's flops and the
 block's registers the same clock arrival, within the budget's margin, for
 the budgets to hold.
@@ -447,14 +456,24 @@ block's constraints drive every input with ``BUFx2_ASAP7_75t_R`` and load
 every output with 4 fF. In func the scan inputs and outputs are false
 paths, because they carry nothing outside shift.
 
-Every input except ``edge_i_ready`` is sampled by a register next to its pin,
-and every output comes from a register. ``edge_i_ready`` drives the output
-register's load enable and the skid buffer's steering directly. In run r19
-its paths hold by at least +30.5 ps at SS and +11.8 ps at FF, both into
-``edge_sent_reg`` (+42.9 and +13.0 ps into ``basis_stall_reg``), so the
-budget's 0 ps minimum stands as written. At SS the output setup slack is
-+275.9 ps (``load_o_ready``) and the output hold slack +71.4 ps
-(``edge_o_data[46]``), both from run r19's sign-off in func mode.
+Every input except ``edge_i_ready`` is sampled by a register next to its
+pin, and every output comes from a register. ``edge_i_ready`` drives the
+output register's load enable and the skid buffer's steering directly. In
+run r21 its paths hold by at least +54.6 ps at SS and +37.5 ps at FF, both
+into ``u_edge_out.write_pointer_reg`` (+70.9 and +44.1 ps into
+``basis_stall_reg``). ``reg_i_req``, which is sampled as well, also drives
+logic directly, because it qualifies the acknowledge that reaches
+``reg_o_ack``. Its direct loads are ``reg_o_ack_reg``, the enable of the
+read-data clock gate and the served flag
+(``u_reg_port.request_served_reg``). In run r21 the paths of ``reg_i_req``
+hold by at least +130.8 ps at SS and +56.2 ps at FF, both into the register
+next to its pin, and its direct paths by at least +195.8 and +86.4 ps, both
+into the served flag. Their setup slack is at least +1,666.8 ps at SS and
++1,867.2 ps at FF, both into the enable of the read-data clock gate. The
+slacks of both inputs come from the OpenSTA sessions described under Clocks.
+The 0 ps minimum of both budgets therefore stands as written. At SS the
+output setup slack is +271.1 ps (``load_o_ready``) and the output hold slack
++79.9 ps (``reg_o_ack``), both from run r21's sign-off in func mode.
 
 The block's constraints read the budgets like this for the edge port:
 
@@ -539,7 +558,7 @@ Scan
 ----
 
 Scan is full. Every functional flop except the synchronizers is a scan flop
-(7,800 of the 7,811 flops in run r19), and the chains keep to one clock
+(7,800 of the 7,811 flops in run r21), and the chains keep to one clock
 domain. Clock gates take ``scan_en`` as their test enable, so every gated
 clock runs during shift.
 
@@ -556,7 +575,7 @@ Chain        Clock    Flops  Polarity
 7            reg_clk  78     true
 ===========  =======  =====  ============
 
-The lengths were traced on the routed database of run r19 by the project's
+The lengths were traced on the routed database of run r21 by the project's
 floorplan check, from each ``scan_in`` pin through the scan inputs and the
 buffers between them to its ``scan_out`` pin. The scan flops have only an
 inverted output, so the data inverts at each stage and a chain of odd length
@@ -568,9 +587,9 @@ Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns
 (100 MHz). The longest chain takes 1,104 shift cycles (11.0 us) to load.
 With ``scan_mode`` at 1 the reset pins drive the logic directly, bypassing
 the synchronizers, so the tester controls reset. The shift test of the
-project holds both reset pins high. In run r19 shift met setup at every
-corner (+288.0 ps at SS) and hold at every corner, by +8.1 ps at SS,
-+11.0 ps at TT and +1.8 ps at FF. In operation ``scan_en`` and
+project holds both reset pins high. In run r21 shift met setup at every
+corner (+363.2 ps at SS) and hold at every corner, by +25.4 ps at SS,
++13.5 ps at TT and +5.0 ps at FF. In operation ``scan_en`` and
 ``scan_mode`` must be tied to 0.
 
 Throughput and latency
@@ -580,7 +599,7 @@ The sustained workload is a periodic water box of 450 atoms with a 5 A
 cutoff and 3 x 3 x 3 cells, run on the RTL testbench with the engine always
 ready. The block is built with two candidate lanes.
 
-.. list-table:: Sustained workload (run r19, RTL testbench at 941 ps)
+.. list-table:: Sustained workload (run r21, RTL testbench at 941 ps)
    :header-rows: 1
 
    * - Figure
@@ -596,7 +615,7 @@ ready. The block is built with two candidate lanes.
    * - Peak output
      - one edge a cycle
 
-The figures come from the workload log of run r19's sign-off bench.
+The figures come from the workload log of run r21's sign-off bench.
 
 The latency of the first edge of a run is measured on the same workload by
 ``make latency``. It builds the RTL testbench with a probe module beside it,
@@ -609,10 +628,10 @@ the first issued group, the edge that writes the first survivor and the
 edge that raises ``edge_o_valid``. The probe is built on its own, so the
 sign-off bench and its logs are unchanged, and the run is not part of
 sign-off or CI. The figures below come from that run on the RTL of commit
-a62534a. The first survivor comes from the first issued group, 7 cycles
+4cd1778. The first survivor comes from the first issued group, 7 cycles
 after it, as in the specification's pipeline.
 
-.. list-table:: First-edge latency (RTL a62534a, workload, clk cycles)
+.. list-table:: First-edge latency (RTL 4cd1778, workload, clk cycles)
    :header-rows: 1
 
    * - Interval
@@ -636,7 +655,7 @@ Hand-off views
 --------------
 
 The folder ``views/`` holds the small views that the top level reads, at
-present those of run r19. The large ones are built by ``make views`` into
+present those of run r21. The large ones are built by ``make views`` into
 ``build/exshaw_nlf/views/`` and are not committed.
 
 .. list-table::
@@ -669,19 +688,19 @@ present those of run r19. The large ones are built by ``make views`` into
      - Flat timing of the top level with the block's parasitics, one
        extraction for every corner
 
-The Liberty models of run r19 take each input's setup and hold, with the 5%
+The Liberty models of run r21 take each input's setup and hold, with the 5%
 OCV, and each output's clock-to-output from the block's own paths. The
 clock-to-output is without OCV, because the level above derates it. Each
 clock-to-output table is matched to the block's path at the load where a
 reader of the model looks it up, which is the constraints' 4 fF plus the
-output pin's own capacitance. On the views of run r19,
+output pin's own capacitance. On the views of run r21,
 ``make compare_views`` passes at SS and at FF, with each of the 992 arc
 values within 3.0 ps of the block's paths. A model has one clock-to-output table
 for each output edge, from the latest path, so hold into the engine and the
 DMA fabric must come from flat timing across the hierarchy. The models were
 written in func mode, so shift at the top level is timed flat or left to the
 block's own sign-off. Views carry the misses of the run that made them, and
-run r19's sign-off found none.
+run r21's sign-off found none.
 
 .. Hand-off file names, written by the views target. Change them here only.
 

@@ -36,8 +36,10 @@ scan_in                in   8                  Scan chain inputs
 scan_out               out  8                  Scan chain outputs
 =====================  ===  ========  =======  ==========================================
 
-Every input is sampled by a register next to its pin, except edge_i_ready,
-and every output comes from a register. Chain 7 is the reg_clk chain, chains
+Every input except edge_i_ready is sampled by a register next to its pin,
+and every output comes from a register. edge_i_ready steers the edge port's
+output register directly, and reg_i_req, which is sampled as well, also
+qualifies the acknowledge that reaches reg_o_ack. Chain 7 is the reg_clk chain, chains
 0 to 6 are on clk. In the RTL the scan outputs are 0, and the chains are
 stitched during implementation.
 

@@ -570,6 +570,6 @@ of the narrowed registers in Icarus, so they are written with constant
 indices and generate loops since commit a70eca9. The function is the same,
 but the mapped logic came out at 51,806 cells, with the same 7,808 flops.
 
-The RTL is frozen at commit a62534a, the last change to ``rtl/``. A later
+The RTL is frozen at commit 4cd1778, the last change to ``rtl/``. A later
 RTL change needs a reason from a report, a review or a failing test, and is
 recorded with that reason.

@@ -211,6 +211,28 @@ Area is the standard-cell area without taps and fill.
      - 0
      - 57,388
      - 7,869.0
+   * - `r20 <r21_release_1.0.2.rst>`_
+     - 4cd1778
+     - 2
+     - release 1.0.2, first layout: the register port's acknowledge of a withdrawn request repaired; sign-off failed only the clock slew at TT (67.0 ps against 60) on one leaf spread over 33 um
+     - +45.5
+     - 0.0
+     - +5.4
+     - 0
+     - 0
+     - 57,380
+     - 7,868.2
+   * - `r21 <r21_release_1.0.2.rst>`_
+     - 2a690fd
+     - 2
+     - release 1.0.2: r20 from the clock tree on, with leaf clusters of 20 um; SIGNOFF PASS and own checks pass
+     - +33.2
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - 57,378
+     - 7,870.3
 
 Run r09 started on r10's inputs and was lost with its build machine during
 detailed routing. Its clock-tree figures equal r10's.

@@ -15,53 +15,49 @@ lanes. The specification is [doc/plan.rst](doc/plan.rst) and the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 The chip-level integration notes are in [doc/integration.rst](doc/integration.rst).
 
-![Routed layout](runs/r19_final.png)
+![Routed layout](runs/r21_final.png)
 
-The picture shows the finished block of run r19: the four position banks in
+The picture shows the finished block of run r21: the four position banks in
 the west bay, the cell table at the north edge, the interpolation table in
 the north-east corner and the monitor keep-out just right of center.
 
-## Release 1.0.1
+## Release 1.0.2
 
-This is release 1.0.1 of the block. It repairs two faults of release 1.0 at
-the ports, both around resets, and is laid out again from its sources with
-the flow of release 1.0. The ports, pin orders, outline, power grid and
-keep-out are unchanged. The interface specification's Resets section gives
-the behavior in full.
+This is release 1.0.2 of the block. It repairs one fault of release 1.0.1
+at the register port and is laid out again with a clock tree of narrower
+leaf clusters. The ports, pin orders, outline, power grid and keep-out are
+unchanged.
 
-- Register port. A request that the host still held up, already
-  acknowledged, when a register-port reset came was taken again after the
-  reset, so the access was performed twice and the second acknowledge
-  landed on the host's next request, which was never performed. The block
-  now keeps the fact that the request on the pin was acknowledged through
-  the reset until the pin is seen low, and shows an acknowledge only for the
-  request whose pins the core read.
-- Load port. load_o_ready was still 1 at the edge at which a core reset took
-  effect, so a beat was transferred there and dropped. The core reset now
-  passes a third flop and acts at clk edge 4 after rst_n falls, load_o_ready
-  is 0 in the value that edge 3 sets, and every beat transferred up to edge 3
-  is written.
+- Register port. When the core's acknowledge of a request arrived just
+  after the host had lowered that request at a register-port reset,
+  reg_o_ack still rose for it, because the port judged the request by its
+  registered pin, one reg_clk edge behind the host. A request that the
+  host raised one edge later took that acknowledge and was never performed.
+  The acknowledge is now shown only while the live request pin is up as
+  well (commit 4cd1778), so reg_i_req reaches logic beside the register at
+  its pin, within its port budget.
+- Clock tree. The first layout of the repaired RTL, run r20, failed only
+  the sign-off clock slew at TT (67.0 ps against 60) on one leaf whose sinks
+  the tree builder had spread over 33 um. The tree is now built with leaf
+  clusters of 20 um (commit 2a690fd).
 
-Run r19 built release 1.0.1 from an empty build folder with the flow and
-RTL of commit a62534a, with `make views` at 8 threads in 47 min. Its views are
-committed at 209446b. `signoff run signoff/exshaw_nlf.toml --record` on
-this build at commit ecf33e1 ended `SIGNOFF PASS exshaw_nlf: 29 passed`,
-and the project's own checks passed on its routed database. The release run
-`signoff run signoff/exshaw_nlf.toml --release` then ran on the same build
-at commit 6ca26e1, which added only the renewed figures of
-[runs/signoff.csv](runs/signoff.csv), with nothing on the pending list, and
-it passed every release bar:
+Run r21 built release 1.0.2 with `make views` at 8 threads, from the clock
+tree on run r20's synthesis and placement, in 48 min. Its views are
+committed at 2a690fd. `signoff run signoff/exshaw_nlf.toml --record` on
+this build at commit 2a690fd ended `SIGNOFF PASS exshaw_nlf: 29 passed`,
+and the project's own checks passed on its routed database.
+
+The release run `signoff run signoff/exshaw_nlf.toml --release` then ran
+on the same build at commit 1665a57, which added only the renewed figures
+of [runs/signoff.csv](runs/signoff.csv), with nothing on the pending list,
+and it passed every release bar in 11 min 32 s:
 
 ```
 PASS  record       19 of 19 items passed, 0 s
 SIGNOFF PASS exshaw_nlf: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
-The same release run on the same build at commit 2c4818a, after the
-interface specification's table fix and the removal of ECO 1's HELD from
-the reference model, ended with the same two lines.
-
-The record is [runs/r19_release_1.0.1.rst](runs/r19_release_1.0.1.rst).
+The record is [runs/r21_release_1.0.2.rst](runs/r21_release_1.0.2.rst).
 
 | View | File | Use |
 |---|---|---|
@@ -75,82 +71,96 @@ The record is [runs/r19_release_1.0.1.rst](runs/r19_release_1.0.1.rst).
 `make views` builds the GDS, the netlists (with and without supply pins)
 and the SPEF beside the committed views.
 
+## Release 1.0.1
+
+Release 1.0.1 (run r19, RTL a62534a) repaired two reset faults of release
+1.0 at the ports and was signed off with `SIGNOFF PASS` in its release run
+([runs/r19_release_1.0.1.rst](runs/r19_release_1.0.1.rst)). It is replaced
+by 1.0.2 and should not be integrated. It builds at commit 7f49414 with
+`make signoff`.
+
 ## Release 1.0
 
 Release 1.0 (run r11, RTL a70eca9) was signed off with `SIGNOFF PASS` in
 its release run at commit 9d4bdfc ([runs/r11_release.rst](runs/r11_release.rst)),
 and run r12 built it again from an empty folder with every view byte-equal
 ([runs/r12_rebuild.rst](runs/r12_rebuild.rst)). Release 1.0 is replaced by
-1.0.1 and should not be integrated. It builds at commit 32c7881 with
+1.0.2 and should not be integrated. It builds at commit 32c7881 with
 `make signoff_1.0`.
 
 ## Targets and results
 
-The figures come from run r19 and its sign-off run at commit ecf33e1.
+The figures come from run r21 and its sign-off run at commit 2a690fd.
 The SRAM views are typical only, so the figures that rest on them (SRAM
 paths, power and IR drop) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func mode | 941 ps at SS with OCV, 28 ps uncertainty | setup +51.6 ps at SS, +211.9 at TT, +267.8 at FF | r19, signoff slack |
-| Hold, func mode | every corner, 8 ps uncertainty | +29.6 ps at SS, +16.2 at TT, +5.7 at FF | r19, signoff slack |
-| Shift mode | 10 ns, every corner | setup +288.0 ps at SS; hold +8.1 ps at SS, +11.0 at TT, +1.8 at FF | r19, signoff slack |
-| Sustained workload | issue in at least 95% of cycles | 99.9% (water box, 450 atoms, RTL bench) | r19, signoff bench |
-| Latency | bank address to survivor written in at most 9 cycles | 7 cycles from the first issue to its survivor written, 37 from start to the first `edge_o_valid` (RTL a62534a) | `make latency` |
-| Size | about 50,000 placed cells (estimate) | 54,392 placed cells without taps and fill (2,272 of them hold buffers), 51,566 at synthesis | r19 |
-| Outline | 1.4:1, 54% at synthesis, fixed at RTL freeze (181.494 x 129.600 um) | 181.494 x 129.600 um, 55.1% utilization | r19, check_floorplan |
-| Keep-out | no cells, no wires below M5 | 0 cells, 0 wire shapes below M5 | r19, check_floorplan |
-| Vt mix | SLVT at most 28% of cells | 0.2% | r19, vt_share |
-| Stall loop | one cycle, no exception | +314.4 ps worst slack (SS, OCV, extracted) | r19, loop_report |
-| IR drop | 3% per rail | 0.62% VDD, 0.94% VSS at 42.67 mW (workload, TT) | r19, signoff ir |
-| DRC | kit deck clean | 0 violations | r19, signoff drc |
-| LVS | pins and ports on their nets | clean, SRAMs as black boxes | r19, signoff lvs |
-| Routing | no router marker | 0 violations | r19, signoff routing |
-| Clock tree | skew and port-register offset | clk skew 42.3 ps at SS (final report), port registers within 17.0 ps of the mean (47.05 allowed) | r19, signoff clocks |
-| Hand-off models | within a few ps of the block's paths | 992 arc values at SS and at FF within 3.0 ps | r19, `make compare_views` |
+| Clock, func mode | 941 ps at SS with OCV, 28 ps uncertainty | setup +33.2 ps at SS, +207.8 at TT, +263.1 at FF | r21, signoff slack |
+| Hold, func mode | every corner, 8 ps uncertainty | +25.4 ps at SS, +13.5 at TT, +5.0 at FF | r21, signoff slack |
+| Shift mode | 10 ns, every corner | setup +363.2 ps at SS; hold +25.4 ps at SS, +13.5 at TT, +5.0 at FF | r21, signoff slack |
+| Sustained workload | issue in at least 95% of cycles | 99.9% (water box, 450 atoms, RTL bench) | r21, signoff bench |
+| Latency | bank address to survivor written in at most 9 cycles | 7 cycles from the first issue to its survivor written, 37 from start to the first `edge_o_valid` (RTL 4cd1778) | `make latency` |
+| Size | about 50,000 placed cells (estimate) | 54,382 placed cells without taps and fill (2,136 of them hold buffers), 51,672 at synthesis | r21 |
+| Outline | 1.4:1, 54% at synthesis, fixed at RTL freeze (181.494 x 129.600 um) | 181.494 x 129.600 um, 55.1% utilization | r21, check_floorplan |
+| Keep-out | no cells, no wires below M5 | 0 cells, 0 wire shapes below M5 | r21, check_floorplan |
+| Vt mix | SLVT at most 28% of cells | 0.2% | r21, vt_share |
+| Stall loop | one cycle, no exception | +205.5 ps worst slack (SS, OCV, extracted) | r21, loop_report |
+| IR drop | 3% per rail | 0.78% VDD, 0.87% VSS at 42.75 mW (workload, TT) | r21, signoff ir |
+| DRC | kit deck clean | 0 violations | r21, signoff drc |
+| LVS | pins and ports on their nets | clean, SRAMs as black boxes | r21, signoff lvs |
+| Routing | no router marker | 0 violations | r21, signoff routing |
+| Clock tree | skew, port-register offset and clock slew | clk skew 33.3 ps at SS (final report), port registers within 8.2 ps of the mean (47.05 allowed), clock-pin slew 34.1 ps at TT (60 allowed) | r21, signoff clocks |
+| Hand-off models | within a few ps of the block's paths | 992 arc values at SS and at FF within 3.0 ps | r21, `make compare_views` |
 
 ## Closed and open
 
 Closed: the specification, reference model and test cases; the whole RTL at
 full size; the testbench (twelve runs, every edge compared with the model,
-with register-port resets across held requests, core resets at every phase
-of a streaming load and the scan-mode reset bypass); coverage (99.6% of
+with register-port resets across held and dropped requests, core resets at
+every phase of a streaming load and the scan-mode reset bypass); coverage (99.6% of
 lines and of branches) and mutants (29 of 30 and 19 of 20 caught), both in
 CI; the flow from RTL to GDS with floorplan, pins, power grid, scan chains,
 clock tree, routing, an ECO stage on the routed database and fill; the
 hand-off views, held equal to the built ones by the sign-off run; the
-integration notes; and the whole sign-off run of release 1.0.1, `SIGNOFF
+integration notes; and the whole sign-off run of release 1.0.2, `SIGNOFF
 PASS` with nothing on the pending list.
 
 Synthesis runs the stock optimizations. The RTL is frozen at its last
-change, a62534a, and the outline stays as it was fixed at the first freeze.
+change, 4cd1778, and the outline stays as it was fixed at the first freeze.
 The block is one level, so its flat timing is the level's own timing.
 
 Open: nothing is on [signoff/pending](signoff/pending). These weaknesses
 stay listed:
 
-- Shift-mode hold at FF keeps 1.8 ps on the path from `scan_in[0]`, below
-  the ECO stage's 5 ps margin. The global-route estimate can read long nets
-  as much as 36 ps better for hold than the extracted wires
+- Hold at FF keeps 5.0 ps in both modes, at the ECO stage's margin.
+  The global-route estimate can read long nets as much as 36 ps better for
+  hold than the extracted wires
   ([runs/r10_fixed_outline.rst](runs/r10_fixed_outline.rst)).
+- Setup at SS fell from +51.6 ps in release 1.0.1 to +33.2 ps, and the
+  stall loop from +314.4 to +205.5 ps. Both are met, and neither was traced
+  to a cause ([runs/r21_release_1.0.2.rst](runs/r21_release_1.0.2.rst)).
 - Two mutants survive: a held SRAM address bit and a redundant reset on
   `edge_sent`. For both, [runs/r12_rebuild.rst](runs/r12_rebuild.rst) shows
   why no legal sequence at the ports can expose them, and the argument for
   `edge_sent` still holds with the core reset acting at three or more edges
   in a row.
-- The sign-off rtl check rests 74 of 24,534 compare points on 20,000 random
+- The sign-off rtl check rests 76 of 24,534 compare points on 20,000 random
   cycles rather than a proof, and equivalence is checked with scan_en and
   scan_mode at 0 only.
 - The sign-off DRC ran the deck on 50 of the die's 247 windows.
-- The ID register reads 0x4E4C4601 in releases 1.0 and 1.0.1, so software
-  cannot tell them apart by it.
+- The ID register reads 0x4E4C4601 in releases 1.0, 1.0.1 and 1.0.2, so
+  software cannot tell them apart by it.
 - The testbench holds twelve runs, the most that the sign-off command
   takes, so a further test has to join an existing run.
 - The scan-mode test drives one phase of rst_n and streams no load beats in
   scan mode.
+- The register-port sweep of a dropped read and a following write runs with
+  one phase of reg_clk against clk, and it judges a write by its read-back
+  value, so a write performed twice with the same value would pass.
 - The ECO stage of the flow reads its routing check's net names without
   their escapes, so it would not route a marker's bus or port net again
-  (a run r14 finding). Release 1.0.1's check found no marker, so its
+  (a run r14 finding). Release 1.0.2's check found no marker, so its
   database is not affected.
 
 ## ECO 1 (HELD register), deferred
@@ -191,7 +201,7 @@ placed database and the project's own checks.
 |---|---|
 | `make synth floorplan place cts route eco finish gds` | The flow, stage by stage, each stage redone only when its inputs change |
 | `make views` | The hand-off views in `build/exshaw_nlf/views`: GDS, abstract, netlists, Liberty at SS and FF, SPEF, SDC by mode, port budgets and pin orders |
-| `make signoff` | Release 1.0.1 from a clean checkout: the flow to GDS and the hand-off views, then the sign-off command and the project's own checks on the routed database |
+| `make signoff` | Release 1.0.2 from a clean checkout: the flow to GDS and the hand-off views, then the sign-off command and the project's own checks on the routed database |
 | `make checks` | Floorplan and scan targets, scan shift, four-state simulation, Vt share, stall-loop path |
 | `make compare_views` | The Liberty models against the block's own port paths, after `make views` |
 | `make trial_top` | Four instances on a trial top level, placed and strapped as the integration notes show, after `make views` |
