@@ -45,8 +45,9 @@ Run r20
 Run r20 laid out the mended RTL from synthesis with the flow of release
 1.0.1, in one call of ``make views`` at 8 threads (49 min). Global route
 ended with 0 overflow and +5.2 ps of setup slack at SS after repair, and
-the routing check found no marker. The full sign-off run at commit 035d1d9
-failed one check:
+the routing check found no marker. Its picture is
+`r20_final.png <r20_final.png>`_, and its views were committed at 035d1d9.
+The full sign-off run at that commit failed one check:
 
 .. code-block:: text
 
@@ -118,6 +119,7 @@ GDS and views      15:58
    worst register clock-pin slew 44.3 ps at u_fifo.read_select[10]_reg/CLK
    cells 57378 (hold buffers 2136), cell area 7870.3 um2, macro area 4716.2 um2, utilization 55.1%
 
+The picture of the finished block is `r21_final.png <r21_final.png>`_.
 The pin-order views are byte-equal to release 1.0.1's. The abstract, the
 Liberty models, the SDC views and the budgets follow the new layout and
 are committed at 2a690fd.
